@@ -1,0 +1,29 @@
+# Lane partition limits
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[limits]
+# lane share of the 3% static drop; the top takes the other 2%
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.2195
+uncertainty_ns = [0.010, 0.0366]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+[power]
+macro_mw.fakeram7_256x32 = 1.0
+macro_mw.fakeregfile_128x64 = 1.2
+macro_mw.fakeram_256x128 = 2.0
