@@ -1,0 +1,182 @@
+============================
+Fluorite-IBWT design review
+============================
+
+The plan was reviewed against the requirements before any design work. Each
+finding below was shown with a concrete failing case, and *Fluorite-IBWT design
+specification* carries the fix. No requirement was eased. The last column
+names the bench test (``test=...``) or the run that must show each fix, and the
+results are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A bank queue that takes either all of a cycle's pushes or none
+       deadlocks at depth 2 or 3. On a page of zeros all four blocks push to the
+       same bank in each cycle, so three or four pushes meet a queue with
+       fewer free entries and are refused forever.
+     - serious
+     - A queue takes pushes one at a time in a rotating block order until it
+       is full, and only refused blocks stall. The bank index is skewed by
+       four banks per block.
+     - test=zero at the built depth, model throughput runs at each depth
+       from 2 to 6
+   * - R2
+     - The next header overwrites the origins of a page that waits for its
+       chase. With ``out_tready`` held low, a lane holds two pages in its output
+       buffers, one in the banks and one loaded, and the page in the banks
+       starts from the loaded page's origins. It comes out rotated and not
+       flagged.
+     - serious
+     - The origins move into the chaser's own start registers when a page's
+       scatter ends.
+     - test=stall, all lanes holding four pages with distinct origins
+   * - R3
+     - The count tables are never cleared. A lane that decodes an all-``A``
+       block and later a block of 512 ``A`` and 512 ``B`` counts 1,536 of each,
+       and entries land in the next block's range. The first page after reset
+       counts from unknown contents.
+     - serious
+     - The loader writes zero to all count-table words during the load.
+     - test=random, test=enables with one lane, the four-state reset
+       simulation
+   * - R4
+     - The order entry is pushed before the framing errors are known, so a
+       page with ``in_tlast`` on an early data beat, or with none by beat 257,
+       leaves with ``out_tuser`` low.
+     - serious
+     - The order entry is pushed with the page's last forwarded beat.
+     - test=framing
+   * - R5
+     - A clock gate hides the synchronous reset. A counter whose gate is off
+       through a core reset keeps its old value, and idle units stay unknown
+       after power-up.
+     - serious
+     - Every gate's enable ORs in its domain's reset.
+     - the four-state reset simulation, test=core_reset, test=regs
+   * - R6
+     - The register handshake breaks across either reset. A request raised
+       during a register port reset still reaches the core and writes, and a
+       core reset can clear the acknowledge and read data while the ``clk_reg``
+       side captures them, or leave a request unanswered.
+     - serious
+     - ``reg_req`` is registered in a flop held low by the register port
+       reset, and that flop is synchronized. The core clears its acknowledge in
+       reset only once the synchronized request is low. The read-data register
+       has no reset and loads only on an access. A request seen during a core
+       reset is served after it.
+     - test=reg_reset, test=core_reset
+   * - R7
+     - A one-cycle core reset reaches the lanes two cycles after the top. The
+       top, already out of reset, takes a stale ``ow_last``, marks a buffer
+       complete and later streams it as a good page.
+     - serious
+     - The synchronized core reset is stretched to at least 16 cycles, and the
+       top's own copy is delayed to match the lanes'.
+     - test=core_reset with a one-cycle reset in mid-traffic
+   * - R8
+     - With one lane enabled, ``pg_ready`` reaches the distributor several
+       cycles late through the pin flops, and the next header overruns the
+       loader.
+     - serious
+     - ``pg_ready`` is a page credit, raised when a whole page fits and dropped
+       at the header. The distributor spends each credit once.
+     - test=enables, one lane with pages back to back
+   * - R9
+     - A lane sized to exactly 46% at placement grows to about 47.4% with hold
+       buffers, the clock tree and the ECO's 2%, and the L has no room for a
+       larger lane.
+     - serious
+     - The lane outline is set from the measured cell area grown by those
+       allowances, and the L is derived from the lane.
+     - the project's utilization script on the signed-off lane and after the
+       ECO
+   * - R10
+     - A scan flop on the lane's ``scan_en`` pin shifts its own control value.
+     - serious
+     - The test ports are not registered at the lane pins, and ``scan_en`` gets
+       a buffer tree.
+     - the scan shift simulation through every chain at both levels
+   * - R11
+     - Choosing the queue depth to reach a cell count could add logic only to
+       reach a size, or pick a depth that loses throughput.
+     - minor
+     - Not adopted as stated, because the requirements allow any depth from 2
+       to 6 to match the planned size. The chosen depth must also meet the
+       throughput goal in the model and on the bench.
+     - model throughput runs at each depth, test=workload
+   * - R12
+     - Four identical blocks with equal origins put all four threads on one bank.
+       The chase takes 4,096 cycles and the throughput margin falls to about
+       7%.
+     - minor
+     - The bank skew of R1 separates the threads.
+     - test=zero throughput figure
+   * - R13
+     - "Well under 32%" SLVT at the base is not a number, and three rounds of
+       5% swaps could add 15 points.
+     - minor
+     - The base closes with at most 17% SLVT.
+     - the project's Vt script at both levels, before and after each round
+   * - R14
+     - The cell estimate leaves out hold buffers, up to about five for each
+       macro input.
+     - minor
+     - The size table counts them, and the measured figure is reported.
+     - synthesis and placement cell reports in ``runs/``
+   * - R15
+     - ``in_tready`` and ``out_tvalid`` stay live for a few cycles after
+       ``rst_core_n`` falls, because the assertion also passes the
+       synchronizer.
+     - minor
+     - The lag is stated as a bound of 4 cycles.
+     - test=core_reset checks the bound
+
+The review also recomputed, and found sound, the successor walk and byte order,
+the bucket and index limits, the order FIFO depth and the absence of a reorder
+deadlock, the hop and count-loop budgets, the macro sizes and totals, the pin
+counts on each edge, the port budgets, the IR split, the notch and the lane
+channels.
+
+Second reading
+==============
+
+A second reading of the plan found three more cases. The specification now
+covers each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 36 28
+
+   * - failing case
+     - what the specification now says
+     - covered by
+   * - With all four lanes full (16 order entries) and a long stall on the
+       head page's last beat, an output buffer that was freed when its last
+       words went into the skid FIFO lets its lane start another chase and
+       then take a new page. After about 4,500 cycles the order FIFO would need
+       a 17th entry.
+     - A buffer is freed, and its order entry popped, only when the page's last
+       beat is accepted on ``out_``.
+     - test=stall, with a stall of more than 5,000 cycles on a last beat while
+       every lane is full
+   * - The top's IR-drop analysis has no load figure for the lanes, which
+       draw most of the current. The SRAMs of one lane alone draw 16 x 1.0 +
+       4 x 1.2 + 2.0 = 22.8 mW, against 16 mW for the top's eight buffers.
+     - Each lane's total power at 850 MHz (macros, cells and clock), from the
+       lane's own sign-off run, is applied at the lane's supply pins in the
+       top's IR analysis. A top run with a lane that has no load fails.
+     - not run yet, the top's IR analysis comes with the first full sign-off
+   * - After a core reset in the middle of a page, the block and its stream
+       neighbours can disagree on where a page starts.
+     - After a core reset the upstream sender starts with a header beat, and
+       the downstream receiver discards the partial page, which gets no
+       ``out_tlast``. Integration resets or flushes both neighbours to match.
+     - test=core_reset

@@ -1,0 +1,636 @@
+==================================
+Fluorite-IBWT design specification
+==================================
+
+Fluorite-IBWT undoes the Burrows-Wheeler transform for a storage decompression
+accelerator. Upstream entropy and move-to-front decoding deliver each 4 KiB
+page as the last column of four independent 1 KiB blocks, with the four origin
+pointers in a header beat. The top level (``ibwt_top``) hands whole pages, in
+arrival order, to four identical lanes (``ibwt_lane``, instances ``u_lane0`` to
+``u_lane3``). A lane counts the symbols of each block, turns the counts into
+bucket starts, scatters the entries into sixteen successor banks and then walks
+the four blocks, one output byte per hop. The top puts the decoded pages back
+into arrival order and streams them out.
+
+The block is built in ASAP7 with 92 SRAM macros and about 118,000 cells. It
+signs off at 820 MHz, and a timing ECO on the routed databases raises it to
+850 MHz. What a testbench sees at the ports and registers is specified in
+*Fluorite-IBWT port and register specification*. The lane is hardened once and
+placed four times.
+
+
+Function
+========
+
+Inverse transform
+-----------------
+
+For one block, the last column ``L`` holds 1,024 bytes and the origin is the row
+of the sorted rotation matrix that holds the original block. We rebuild the
+block in four steps:
+
+1. Count the occurrences ``n[c]`` of every byte value ``c`` in ``L``.
+2. Form the bucket starts ``C[c]``, the sum of ``n`` over all values below ``c``.
+3. Scatter. For ``i`` from 0 to 1,023 in order, take ``c = L[i]`` and
+   ``j = C[c]``, increment ``C[c]``, and write ``F[j] = c`` and ``T[j] = i``.
+4. Walk. Starting at ``p = origin``, repeat 1,024 times: emit ``F[p]``, then
+   set ``p = T[p]``.
+
+``F`` is the sorted column, and ``T[j]`` is the row whose rotation starts one
+byte later in the text than row ``j``. The scatter visits ``L`` in order, so
+equal bytes keep their order, which the walk depends on. ``T`` is a permutation
+for any ``L``, so the walk emits exactly 1,024 bytes even for a damaged page. The
+output of a damaged page is wrong but has the normal length and format.
+
+The same steps on a six-byte block show the mechanics. The text ``banana``
+sorts to rotations whose last column is ``nnbaaa``, and the original text is
+row 3. The counts give ``C[a] = 0``, ``C[b] = 3`` and ``C[n] = 4``, and the scatter
+fills the table below. The walk from row 3 visits rows 3, 2, 5, 1, 4, 0 and
+emits ``banana``.
+
+=====  ===  ===  ===  ===  ===  ===
+j       0    1    2    3    4    5
+=====  ===  ===  ===  ===  ===  ===
+F[j]    a    a    a    b    n    n
+T[j]    3    4    5    2    0    1
+=====  ===  ===  ===  ===  ===  ===
+
+Page indices
+------------
+
+Inside a lane the four blocks of a page share one ``F`` and ``T`` array of 4,096
+entries. Each index is a 12-bit page index, ``1024*b`` plus the position in
+block ``b``. The bucket starts of block ``b`` begin at ``1024*b``, and the walk of
+block ``b`` starts at ``1024*b + origin[b]``. A count can reach 1,024 and a bucket
+start can reach 4,095.
+
+
+Data format
+===========
+
+Pages on both streams are in page byte order. An input page is a header beat
+with the four origins followed by 256 data beats, block ``b`` in the ``b``-th
+quarter of them, and an output page is the 256 decoded data beats. The bit
+positions, the framing rules and a worked example are in *Fluorite-IBWT port
+and register specification*, section "Streams". The formats below are internal
+to the block.
+
+Successor entries
+-----------------
+
+A successor entry is 32 bits wide:
+
+=======  ======================================
+bits     content
+=======  ======================================
+7:0      ``F[j]``, the sorted-column byte
+19:8     ``T[j]``, the successor page index
+31:20    written as zero, never read
+=======  ======================================
+
+Entry ``j`` lives in bank ``(j[3:0] + 4*j[11:10]) mod 16`` at address ``j[11:4]``.
+For example, ``j = 0x41F`` (block 1, position 31) goes to bank 3 at address
+``0x41``. The term ``4*j[11:10]`` skews the four blocks against each other. A page
+of zeros shows why we need it. Every block then has ``T[j] = j``, so each walk
+stays on its origin's entry, and the scatter handles position ``t`` of all four
+blocks in the same cycle. Without the skew, four threads with equal origins
+would read one bank in each hop, and the scatter would push four entries to
+bank ``t mod 16`` in each cycle. With it the four blocks sit four banks apart.
+
+Count-table words
+-----------------
+
+Each block has a 128x64 count table. Word ``a`` holds symbol ``2a`` in bits
+31:0 and symbol ``2a+1`` in bits 63:32. The field first holds the symbol's count
+and, after the prefix step, its bucket start. Updates write a single field
+through the write mask and leave the other field alone.
+
+Output words
+------------
+
+The lane hands each finished group of 16 output bytes of a block to the top as
+one word, with a word address that puts it where it belongs in the page
+(*Fluorite-IBWT port and register specification*, section "Output words"). An
+output buffer thus holds the decoded page in page byte order, and the streamer
+reads it out at addresses 0 to 255.
+
+
+Lane units
+==========
+
+A lane has six units. The macro wrappers sit directly in ``ibwt_lane``, next to
+the units, so the floorplan finds them by flat name (``u_bank_7/u_macro``).
+
+Loader (``u_loader``)
+---------------------
+
+The loader takes the 257 beats of a page on ``pg_``, keeps the four origins,
+and writes the 256 data beats into the page buffer at one beat a cycle. During
+the load it also writes zero to all 128 words of each count table, whose write
+ports are idle at that time. It raises the page credit ``pg_ready`` when it can
+take a whole page at full rate, which is when the page buffer and count tables
+are free, and drops the credit when a header arrives. The credit rule is in
+*Fluorite-IBWT port and register specification*, section "Lane ports".
+
+Counters (``u_counter``)
+------------------------
+
+Four count pipelines, one for each block, each tally one symbol a cycle into
+their block's count table. A pipeline reads one page-buffer word every 16
+cycles, so the four need four reads in each 16 cycles of the single-port page
+buffer.
+
+The update reads the count word, adds one to the symbol's field and writes that
+field back. A register-file read and write of the same word in one cycle return
+the old word, and the read of a later symbol can come before an earlier write
+has landed. A symbol that equals the symbol of an update still in flight
+therefore takes that update's result instead of the table's data. The compare
+is on the whole symbol, not on the word address, because the masked write
+leaves the neighbouring field as it was in the table.
+
+Prefix (``u_prefix``)
+---------------------
+
+The prefix unit rewrites each field of a table as the symbol's bucket start,
+``1024*b`` plus the running sum of the counts below it. It handles one word, so
+two symbols, a cycle for each block and finishes in 128 cycles plus its pipeline.
+
+Scatter (``u_scatter``)
+-----------------------
+
+The scatter rereads the page at one symbol per block a cycle, in position order
+within each block. For each symbol ``c`` at position ``i`` it takes
+``j = bucket[c]``, increments the bucket with the same bypassed read-modify-write
+as the counters, and pushes the entry ``(F = c, T = i)`` toward bank ``bank(j)``.
+
+Each bank has a queue of ``SCATTER_QUEUE_DEPTH`` entries in front of it and
+writes one entry a cycle to the bank. In a cycle a queue takes the pushes aimed
+at it one at a time, in a block order that rotates every cycle, until it has no
+free entry left. Only the blocks it refuses stall, and each retries the same
+entry in the next cycle. A queue of depth 2 thus still drains four colliding
+pushes in a few cycles, which an all-or-nothing queue would refuse forever.
+
+When the scatter of a page ends, its four origins move into the chaser's own
+start registers. The next page's header can then arrive without disturbing a
+page that waits for its chase.
+
+Chaser and packer (``u_chaser``, ``u_packer``)
+----------------------------------------------
+
+The chaser runs four threads, one for each block, and serves them round robin.
+Two access slots each cycle take ready threads whose banks differ. A thread
+whose bank is already taken waits one cycle. One hop takes three cycles from a
+thread's bank request to its next request:
+
+=====  ===================================================================
+cycle  work
+=====  ===================================================================
+1      the slot is arbitrated and the address is steered to one of 16 banks
+2      the bank is read and the entry returns through a 16:1 mux into the
+       slot's return register
+3      the thread register takes ``T`` and the packer takes ``F``
+=====  ===================================================================
+
+Four threads that each request every third cycle need 1.33 slots a cycle, so
+two slots leave room for conflicts. The packer gathers each thread's bytes
+into a 16-byte word and sends finished words to the top on ``ow_``, at most one
+a cycle, as described in section "Output words". A thread finishes a
+word only every 48 cycles or so, so one held word per thread is enough.
+
+Phase schedule
+--------------
+
+A page goes through load, count, prefix, scatter and chase in that order. The
+page buffer and the count tables are free once the scatter of a page ends, and
+the banks are free once its chase ends. The next page can therefore load,
+count and run its prefix during the chase of the previous one, while its
+scatter waits for that chase to finish. The chase of a page starts only when
+every bank queue is empty, the last bank write has landed and the top shows
+``ow_free``.
+
+The table follows pages N and N+1 through one lane from its first header after
+reset, with a steady supply of input and no output stall. Cycle numbers are
+plan figures. The scatter takes about 1,060 cycles at depth 4 because of queue
+stalls, and the chase about 3,200 because of slot conflicts. The bench and the
+model measure the real figures.
+
+==========  =======  ==============  ============  ========================
+phase       page     start (cycle)   end (cycle)   note
+==========  =======  ==============  ============  ========================
+load        N        0               257           header and 256 beats
+count       N        257             about 1,290   1,024 symbols, pipeline
+prefix      N        about 1,290     about 1,425   128 words
+scatter     N        about 1,425     about 2,485   credit rises at the end
+chase       N        about 2,485     about 5,685   3,072 cycles ideal
+load        N+1      about 2,490     about 2,750   after the credit
+count       N+1      about 2,750     about 3,780
+prefix      N+1      about 3,780     about 3,910   then waits for chase N
+scatter     N+1      about 5,685     about 6,745
+chase       N+1      about 6,745     about 9,945
+==========  =======  ==============  ============  ========================
+
+A page takes about 5,700 cycles from header to last output word (5,505 with no
+stalls), and a lane starts a new page about every 4,260 cycles. Four lanes then
+sustain 4 x 4,096 / 4,260 = 3.8 bytes a cycle. The sustained workload on the
+bench must reach at least 2,900 bytes per thousand cycles. The margin covers
+bubbles at page boundaries and lanes that finish unevenly.
+
+``lane_en`` low stops the lane from raising new credits. Pages it has accepted
+run to the end.
+
+
+Top units
+=========
+
+Distributor (``u_dist``)
+------------------------
+
+The distributor checks the framing of the input stream. At each header it picks
+the next lane, in the rotation ``u_lane0`` to ``u_lane3`` after the lane it used
+last, that is enabled and holds an unused credit, and forwards the page's 257
+beats on that lane's ``pg_`` port. It keeps one ``credit_used`` flag per lane,
+set when it sends a header to the lane and cleared when it sees the lane's
+``pg_ready`` low, because the flops at both ends of the crossing delay the credit
+by several cycles.
+
+A short page is padded with zero beats and a long page is cut at beat 257, with
+the rest of it dropped up to its ``in_tlast``. Both, and a header error, mark the
+page. The enables are read only when a header is taken, so they act at page
+boundaries.
+
+Order FIFO (``u_order``)
+------------------------
+
+The order FIFO holds 16 entries of ``{lane[1:0], error}``. An entry is pushed in
+the cycle the page's last beat is forwarded to the lane, when all framing
+errors of the page are known, and popped when the page's last beat is accepted on
+``out_``. The distributor forwards one page at a time, so the FIFO keeps arrival
+order.
+
+Sixteen entries are enough because a lane holds at most four pages: one in the
+page buffer, one in the banks and one in each of its two output buffers. The
+credit keeps a fifth page out, because the loader is free only after its page
+has been scattered, the scatter needs the banks, and the page in the banks
+waits for an empty output buffer. This holds only because an output buffer is
+freed in the same cycle as its order entry. If a buffer were freed when its
+last words went into the skid FIFO, a long stall on the head page's last beat
+would let its lane start another chase and take a new page while the head page
+still holds its entry, which makes 17 entries.
+
+Output reorder (``u_reorder``)
+------------------------------
+
+Each lane owns two 256x128 output buffers, ``u_out_buf_{2L}`` and
+``u_out_buf_{2L+1}`` for lane ``L``. A per-lane pointer names the buffer the lane
+writes next. A word on ``ow_`` is written to that buffer at ``ow_addr``. On
+``ow_last`` the buffer is marked complete and the pointer moves to the other
+buffer. ``ow_free`` is high while the buffer under the pointer is empty.
+
+The streamer serves the page at the head of the order FIFO. Once that page's
+buffer is complete, it reads the 256 words in address order and passes them
+through a skid FIFO to ``out_``, with ``out_tuser`` taken from the entry's error
+bit. The skid FIFO holds the words in flight in the read pipeline plus one
+(four entries for a two-cycle read path), so the streamer runs at one beat a
+cycle and stops on ``out_tready`` without losing a word. When the last beat is
+accepted, the buffer is marked empty and the order entry is popped in the same
+cycle.
+
+A lane writes one buffer while the streamer reads another, so the two never
+meet on one macro. The streamer reads only a complete buffer, and the lane
+writes only an empty one.
+
+The head page is the oldest page in the block, and a lane finishes its pages in
+order. Until the head page is complete, its lane cannot have finished a newer
+page, so that lane always has a buffer for it and the reorder cannot deadlock.
+
+Register port (``u_regs``, ``u_reg_if``)
+----------------------------------------
+
+The registers (enables, error status, page counters) live in the ``clk_core``
+domain in ``u_regs``. The ``clk_reg`` side, ``u_reg_if``, holds only the handshake
+flops, the synchronizers and the read-data capture. It registers ``reg_req`` in a
+flop that its own reset holds low, and only that flop's output is synchronized
+into ``clk_core``. Address, direction and write data go to the core from the
+pins, which the host holds stable while the request is high. In the core, the
+acknowledge flop is cleared by the core reset only once the synchronized
+request is low. The read-data holding register has no
+reset and loads only when an access is performed, so an acknowledged read stays
+stable through a core reset. The handshake and its reset rules are in
+*Fluorite-IBWT port and register specification*, section "Register port".
+
+Reset control (``u_reset``)
+---------------------------
+
+``u_reset`` synchronizes both resets, stretches the core reset and delays the
+top's own copy to match the lanes' copy, as described under "Clocks and resets".
+
+
+Memories
+========
+
+=========================  ==========================  =====  ==============  ===========
+use                        macro                       count  size (um)       area (um2)
+=========================  ==========================  =====  ==============  ===========
+lane page buffer           fakeram_256x128 (1RW)       1      16.72 x 84.00   1,404.5
+count tables               fakeregfile_128x64 (1R1W)   4      8.36 x 33.60    280.9
+successor banks            fakeram7_256x32 (1RW)       16     8.36 x 42.00    351.1
+top output buffers         fakeram_256x128 (1RW)       8      16.72 x 84.00   1,404.5
+=========================  ==========================  =====  ==============  ===========
+
+A lane holds 21 macros with 8,146 um2, the top 8 with 11,236 um2, and the block
+92 in all. Every signal pin of a macro sits on M4 along one long edge of the
+macro.
+
+Each macro is named only inside its wrapper in ``rtl/common``:
+
+=========================  ========================  ===================================
+wrapper                    macro                     instances
+=========================  ========================  ===================================
+``ibwt_ram_256x128``       fakeram_256x128           ``u_page_buf``, ``u_out_buf_0`` to
+                                                     ``u_out_buf_7``
+``ibwt_regfile_128x64``    fakeregfile_128x64        ``u_count_table_0`` to ``_3``
+``ibwt_ram_256x32``        fakeram7_256x32           ``u_bank_0`` to ``u_bank_15``
+=========================  ========================  ===================================
+
+The macro inside each wrapper is ``u_macro``. Each wrapper ANDs its memory
+enables with ``~scan_en``. Read data is registered in the macro and valid in the
+cycle after the read. The kit's simulation model gives X after a cycle with
+``ce_in`` low, so logic must not use read data from a cycle without a read. The
+register file's shipped model has the wrong ports, so the project supplies a
+model, written from the LEF and Liberty views, in ``tb/models``.
+
+The kit gives one Liberty view for all corners, with a read access of 218 ps and
+a setup of 50 ps. We derate those views by 10% because they are typical only.
+Each figure below that rests on them (macro timing, macro power) is an
+estimate.
+
+
+Clocks and resets
+=================
+
+``clk_core`` runs the streams, both levels' logic and all macros at 820 MHz
+(1,219.5 ps), and at 850 MHz (1,176 ps) after the ECO. ``clk_reg`` runs the
+register port at 100 MHz and is asynchronous to ``clk_core``. In scan shift both
+run at 100 MHz.
+
+The only crossings are in the register port. The request flop goes to
+``clk_core`` and the core's acknowledge flop to ``clk_reg`` through
+``ibwt_sync`` (two flops). Address, direction and write data come from the pins,
+held by the host while the request is high, and the core's read data is held
+while the acknowledge is high. Each bus is stable for at least two cycles of the
+receiving clock before it is used. The constraints bound these bus paths with a
+maximum delay of one ``clk_core`` period instead of cutting them, so a routing
+detour cannot push them past the handshake.
+
+Both resets are asynchronous and active low at the pins. Each is synchronized
+by two flops in its own domain and is synchronous everywhere after that,
+because the kit has no scan flop with an asynchronous reset. The synchronized
+core reset is stretched to at least 16 cycles and reaches the lanes through one
+more register stage. The top's own copy is delayed by the same stage, so the
+top never runs while a lane is still in reset or not yet in it. A reset pulse
+is either seen in full or not at all. The cycle bounds seen at the ports are in
+*Fluorite-IBWT port and register specification*, section "Resets".
+
+
+Scan and clock gating
+=====================
+
+Clock gates use ``ibwt_clock_gate`` (the kit's ICGx1 cell) only. They gate each
+lane unit while its phase is idle, and at the top they gate the output buffers
+and the counters. Every gate's enable ORs in its domain's reset, so gated flops
+still see the synchronous reset. The gate's test enable is ``test_mode``, which
+keeps all gates open during scan.
+
+The RTL holds only rising-edge flops with synchronous or no reset. Synthesis
+swaps them for scan flops, and the flow stitches eight chains at each level.
+Top chain ``k`` runs from ``scan_in[k]`` through the top's own segment ``k``, then
+through chain ``k`` of ``u_lane0``, ``u_lane1``, ``u_lane2`` and ``u_lane3`` in that
+order, to ``scan_out[k]``. That is the floorplan order, the north pair from west
+to east and then the south pair. The ``clk_reg`` flops head top chain 0 and are
+followed by a lockup latch, transparent while ``clk_reg`` is low, before the
+first ``clk_core`` flop. ``scan_out`` is tied to zero in RTL, and the chains exist only
+in the netlist.
+
+The test ports are not registered at the lane pins. A scan flop on ``scan_en``
+would shift its own control value, so ``scan_en`` gets a buffer tree at each
+level instead. Memory enables are held off while ``scan_en`` is high.
+
+
+Timing budgets
+==============
+
+Setup is budgeted at the slow corner, SS, 0.63 V and 100 C with 5% OCV, and hold
+is checked at the fast corner as well. Setup uncertainty is 3% of the period
+(36.6 ps at 820 MHz, 35.3 ps at 850 MHz) and hold uncertainty 10 ps. We
+take 60 ps for a flop's clock to output and 25 ps for a flop's setup. The
+macros' read access is derated to 240 ps and their setup to 55 ps, and the 5%
+OCV then applies to the whole data path, so a read costs 252 ps. Clock skew
+between the macros and the flops is not counted and comes out of the slack.
+
+=====================================  ================  ================
+path and its parts (ps)                820 MHz           850 MHz
+=====================================  ================  ================
+period less uncertainty                1,183             1,141
+hop cycle 1: 60 flop, 300 decode,      538               538
+arbitration and steering, 100 wire
+(x 1.05), 55 macro setup
+slack                                  645               603
+hop cycle 2: 252 read, 100 wire,       508               508
+120 mux (x 1.05), 25 flop setup
+slack                                  675               633
+count update: 252 read, 100 bypass,    570               570
+150 increment (x 1.05), 55 setup
+slack                                  613               571
+=====================================  ================  ================
+
+The count update is a single-cycle loop from the table's clock through the
+bypass mux and the incrementer back to the write-data pins. The hop's third
+cycle holds only a flop-to-flop update and has more room than the first two.
+Every loop keeps at least 570 ps of slack on paper at 850 MHz. The 100 ps of
+wire assumes that each bank's pin edge lies within about 150 um (Manhattan) of
+the chaser, which the floorplan keeps, and the slack covers a longer route
+several times over.
+
+Each crossing between lane and top is flop to flop. We give each such path 55%
+of the period on the top side and 45% inside the lane (647 ps and 529 ps at
+850 MHz). The lane side is a pin and a flop. Beyond its pin flops the top's
+longest path carries ``ow_`` words from beside ``u_lane0`` to the output buffers,
+about 460 um. At a plan figure of 1 ps per um for buffered wire it takes about
+575 ps with the flop and the macro setup, well inside the period. If the router
+shows otherwise, the top may add a register stage in the band for the west
+lanes' words. ``ow_last`` goes through the same stage as the words, and the
+``ow_free`` rule does not depend on the delay.
+
+The streams have 40% of the period outside the block on each side and the
+register port 50% of its 10 ns period.
+
+
+Floorplan
+=========
+
+Lane outline
+------------
+
+The lane holds 8,146 um2 of macros. Its cells take about 4,000 um2 at placement
+(a plan figure to be replaced by the first measured placement). Later steps add
+area that the outline must already hold:
+
+===========================================  ============
+allowance                                    area (um2)
+===========================================  ============
+cells at placement                           4,000
+hold buffers on about 1,390 macro inputs     400
+scan path hold buffers and the clock tree    200
+ECO, 2% of cell area                         90
+total cells at the end                       4,690
+===========================================  ============
+
+The hold figure counts up to five HB1xp67 cells (0.058 um2) on each macro
+input, because the macros need 50 ps of hold. At 46% utilization, macros and
+cells need (8,146 + 4,690) / 0.46 = 27,900 um2. At an aspect of 1.28 this gives
+an outline of 190 x 148 um (28,120 um2, 45.6%). The outline is set again from
+the first measured placement, grown by the same allowances, and the top
+follows from it.
+
+The banks form two rows of eight across the north part of the lane. Each row
+is four pairs whose pin edges face each other across a 12 um channel. The page
+buffer sits at the west edge and the four count tables stand beside it in two
+facing pairs. Across the lane that is 16.72 + 28.72 + 4 x 28.72 = 160 um of
+macros and channels, which leaves 30 um for gaps and halos. The two bank rows
+take 84 um of the height, which leaves a south band about 55 um high for the
+loader, counters, scatter queues, chaser and packer. The chaser sits under the
+middle of the bank rows. The farthest bank pin is then about 60 um across and
+100 um up from it.
+
+All 292 lane pins sit on the south edge, an average of 0.65 um apart. ``u_lane2``
+and ``u_lane3`` are mirrored in the top, so their pins face north. The lane routes
+M1 to M6.
+
+Top outline
+-----------
+
+The top outline is an L with a notch at the northeast corner for the host DMA
+block, and it is derived from the lane outline. The west leg holds the four
+lanes as two pairs, with 5 um to each die edge and a 10 um channel inside each
+pair, so it is 5 + 190 + 10 + 190 + 5 = 400 um wide. A notch of 40% of the width
+then makes the die 400 / 0.6 = 667 um wide and the notch 267 um. Two lane rows,
+the 5 um margins and a 57 um band between the rows make the die 363 um high. The
+notch takes 45% of that, 163 um, which leaves the region south of it 200 um
+high. With the planned lane these are the figures below, and they move with
+the measured lane.
+
+::
+
+          x=0                          x=400                  x=667
+   y=363  +-----------------------------+
+          |  u_lane0      |  u_lane1    |   notch (host DMA)
+          |  pins S       |  pins S     |
+   y=210  +-----------------------------+
+          |  band (y 153 to 210)        +---- out_ pins ---------+ y=200
+          |  in_ > distributor . . . . . . . > reorder, streamer |
+   y=153  +-----------------------------+  8 output buffers      |
+          |  u_lane2      |  u_lane3    |                        |
+          |  pins N       |  pins N     |                        |
+   y=0    +--------------------------------- reg_, clk, rst, scan-+
+
+The lanes sit at x 5 to 195 and 205 to 395, with ``u_lane0`` and ``u_lane1`` at y
+210 to 358 and ``u_lane2`` and ``u_lane3`` at y 5 to 153. All lanes face the band
+with their pins. The band holds the distributor at the west end, the top's pin
+flops beside each lane and the rest of the top's logic, and carries the words
+east. At most about 570 signals cross any vertical cut of it (the four ``ow_``
+buses at the east end, or two ``ow_`` and two ``pg_`` buses in the middle). On M4
+and M6 alone the band has about 2,080 horizontal tracks, and 1,700 where it
+passes the inner corner at 47 um. The region south of the notch holds the eight
+output buffers in two rows of four and the streamer. The west lanes' words go
+down into the band and east around the inner corner.
+
+Pins sit on three edges:
+
+=========================  =====================================  ======
+edge                       ports                                  pins
+=========================  =====================================  ======
+west                       ``in_``                                131
+inner edge at y 200,       ``out_``                               132
+facing the notch
+south                      ``reg_``, clocks, resets, ``scan_``,   97
+                           ``test_mode``
+=========================  =====================================  ======
+
+The top routes signals up to M7. Its area is 667 x 363 - 267 x 163 = 198,600
+um2.
+
+
+Power grid and IR drop
+======================
+
+The lane grid has rails on M1 and M2 along the cell rows, vertical
+straps on M5 and horizontal straps on M6. The macros' supply pins are stripes
+on M4 and connect to the M5 straps above them. The lane's M6 straps are its
+supply pins. The top has the same lower grid for its cells and buffers. Its
+M8 and M9 straps cover the whole L and are fed from the bump array. An M7 grid
+under them runs over everything and drops onto the lanes' M6 straps and the
+top's own M6 straps.
+
+The static drop limit of 3% per rail is split between the levels, since their
+drops add: 1% inside a lane (from its M6 supply pins to its cells and macros)
+and 2% at the top (from M9 to the lanes' pins and the top's cells). For IR we
+take these macro powers at 850 MHz (estimates):
+
+===================  ===========  =========  ==========
+macro                power (mW)   per lane   top
+===================  ===========  =========  ==========
+fakeram7_256x32      1.0          16.0
+fakeregfile_128x64   1.2          4.8
+fakeram_256x128      2.0          2.0        16.0
+total                             22.8       16.0
+===================  ===========  =========  ==========
+
+The lanes draw most of the top grid's current. Each lane's total power (macros,
+cells and clock) comes from the lane's sign-off power run at 850 MHz, and the top's
+IR analysis applies it as a load at that lane's supply pins. A top IR run that
+finds a lane without a load fails.
+
+
+Sizes
+=====
+
+All cell figures are plan estimates until the first synthesis and placement.
+The measured figures are recorded in ``runs/``.
+
+=====  ======================================  ===========  ======  ==================
+level  cells                                   flops        macros  outline
+=====  ======================================  ===========  ======  ==================
+lane   26,000 (scatter queues about 8,000 at   about 4,500  21      190 x 148 um
+       depth 4), plus hold buffers
+top    14,000                                  about 2,000  8       L, 198,600 um2
+block  118,000 (4 lanes and the top)                        92
+=====  ======================================  ===========  ======  ==================
+
+The hold buffers come on top of the lane's 26,000 cells. At up to five on each
+of about 1,390 macro inputs they can reach 7,000 a lane, and the measured count
+is reported after routing.
+
+Sizing parameter
+----------------
+
+``SCATTER_QUEUE_DEPTH`` sets the entries of each bank queue, from 2 to 6, and is a
+parameter of ``ibwt_lane`` and ``ibwt_scatter``. The top instantiates the lanes
+without an override, so the default of 4 is what is built. Each step of depth
+adds 448 flops (16 queues of 28 bits) and their input muxes, about 2,000 cells.
+The depth may be moved within 2 to 6 after the first synthesis to bring the lane
+nearest 26,000 cells, but only to a depth at which the model's throughput runs
+and the bench's workload still meet the goal of section "Phase schedule".
+
+
+ECO to 850 MHz
+==============
+
+The 820 MHz databases sign off first and are frozen. The raise to 850 MHz takes
+at most three ECO rounds, each a script on the routed lane and top databases.
+A round may resize, swap the Vt of, or buffer at most 5% of a level's instances
+and add at most 2% of its cell area, and each round is proved equivalent to the
+frozen RTL. The RTL, outlines, pins, macro placement, power grid and clock tree
+stay as signed off. SLVT cells stay at or below 32% at every level before and
+after each round. The base closes with at most 17% SLVT, so three rounds of 5%
+swaps cannot break that limit. The other limits are the same for both
+revisions.
