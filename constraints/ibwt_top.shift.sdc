@@ -1,0 +1,75 @@
+# Top level, scan shift mode (times in ps, capacitance in fF)
+
+# Both clocks run at the tester's 100 MHz while the chains shift. They come from
+# one tester clock, so the shift paths between them, through the lockup latch at
+# the end of the clk_reg segment, are timed as synchronous.
+set shift_period 10000
+
+# clk_core
+create_clock -name clk_core -period $shift_period [get_ports clk_core]
+set_clock_uncertainty -setup 300 [get_clocks clk_core]
+set_clock_uncertainty -hold 10 [get_clocks clk_core]
+
+# clk_reg
+create_clock -name clk_reg -period $shift_period [get_ports clk_reg]
+set_clock_uncertainty -setup 300 [get_clocks clk_reg]
+set_clock_uncertainty -hold 10 [get_clocks clk_reg]
+
+# Test controls
+# scan_en is held high for the whole shift, so every flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# test_mode is held high in test, so every clock gate is open and each chain shifts on every edge.
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The memory views are typical only, so they get twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram*}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram*}]
+
+source /opt/signoff/sdc.tcl
+
+# Input stream and output stream
+# The functional ports keep the shares of the functional mode, so that no port is
+# left untimed while the chains shift.
+set core_outside [at_mean_arrival clk_core]
+set stream_share [expr {0.40 * $shift_period}]
+set stream_inputs [get_ports {in_tvalid in_tlast in_tdata[*] out_tready}]
+set stream_outputs [get_ports {in_tready out_tvalid out_tlast out_tuser out_tdata[*]}]
+set_input_delay {*}$core_outside -max $stream_share $stream_inputs
+set_input_delay {*}$core_outside -min 0 $stream_inputs
+set_output_delay {*}$core_outside -max $stream_share $stream_outputs
+set_output_delay {*}$core_outside -min 0 $stream_outputs
+
+# Register port
+set reg_outside [at_mean_arrival clk_reg]
+set reg_share [expr {0.50 * $shift_period}]
+set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$reg_outside -max $reg_share $reg_inputs
+set_input_delay {*}$reg_outside -min 0 $reg_inputs
+set_output_delay {*}$reg_outside -max $reg_share $reg_outputs
+set_output_delay {*}$reg_outside -min 0 $reg_outputs
+
+# Scan chains
+set_input_delay {*}$core_outside -max $stream_share [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max $stream_share [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# Asynchronous resets
+# rst_core_n and rst_reg_n are asynchronous to both clocks and reach only the
+# first flops of their synchronizers. Each gets a zero delay on its own clock, so
+# that its path is timed at all. The reset is held inactive while the chains
+# shift, so the functional bound of one core period is kept. Hold is not checked.
+set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
+set_input_delay {*}$reg_outside 0 [get_ports rst_reg_n]
+set_max_delay -ignore_clock_latency 1219.5 -from [get_ports {rst_core_n rst_reg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
