@@ -7,9 +7,46 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include tools/flow.mk
+include tools/four_state.mk
 
 .PHONY: clean-lane clean-top
 clean-lane:
 	rm -rf $(addprefix $(LANE_DIR)/,synth stamps db logs reports views equiv)
 clean-top:
 	rm -rf $(addprefix $(TOP_DIR)/,synth stamps db logs reports views equiv)
+
+# Verification and sign-off
+SIGNOFF_DIR := build/signoff
+SIGNOFF_JOBS ?= 6
+LEVELS := ibwt_lane ibwt_top
+
+.PHONY: test-model function-lane function-top early-lane early-top vt-share ci
+test-model:
+	python3 model/test_model.py
+
+# Bench, coverage and mutants at each level; the lane is tested where it stands
+function-lane:
+	signoff run signoff/ibwt_lane.toml --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ibwt_lane.function
+function-top:
+	signoff run signoff/ibwt_top.toml --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ibwt_top.function
+
+# Constraints and taps before routing
+early-lane: $(LANE_DIR)/db/4_place.odb
+	signoff run signoff/ibwt_lane.toml --early $(LANE_DIR)/db/4_place.def \
+	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ibwt_lane.early
+early-top: $(TOP_DIR)/db/4_place.odb views-lane
+	signoff run signoff/ibwt_top.toml --early $(TOP_DIR)/db/4_place.def \
+	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ibwt_top.early
+
+# Vt mix of the placed levels
+vt-share: $(LANE_DIR)/db/4_place.odb $(TOP_DIR)/db/4_place.odb
+	python3 scripts/vt_share.py --max-slvt 17 $(LANE_DIR)/db/4_place.v
+	python3 scripts/vt_share.py --max-slvt 17 $(TOP_DIR)/db/4_place.v
+
+# Continuous integration: function at both levels, the lane and top flows
+# through placement with their floorplan checks, equivalence of the placed lane,
+# the early sign-off of both levels and the four-state reset check
+ci: test-model function-lane function-top place-lane check-floorplan-lane equiv-lane \
+    early-lane place-top check-floorplan-top early-top vt-share four-state

@@ -1,0 +1,16 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. Slack is in ps at
+the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 36.6 ps of setup
+uncertainty, at 820 MHz unless the row says otherwise. Clocks are ideal before
+the clock tree. Area is the standard-cell area without macros. A record of each
+run that decided something is in this folder, named in the last column.
+
+=====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================
+run    level  commit    stage reached   WNS     TNS       hold    overflow   DRC    cell area um2   record
+=====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================
+R1     lane   14e2eff   synthesis       n/a     n/a       n/a     n/a        n/a    n/a             ``trial_synthesis.rst``
+R2     lane   14e2eff   placement       +111.3  0         n/a     n/a        n/a    4,331           ``trial_placement.rst``
+R3     top    14e2eff   placement       +81.1   0         n/a     n/a        n/a    1,536           ``trial_placement.rst``
+=====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================
