@@ -26,7 +26,7 @@ results are recorded in ``runs/``.
      - A queue takes pushes one at a time in a rotating block order until it
        is full, and only refused blocks stall. The bank index is skewed by
        four banks per block.
-     - test=zero at the built depth, model throughput runs at each depth
+     - test=patterns (zero, identical-block and collision pages) at the built depth, model throughput runs at each depth
        from 2 to 6
    * - R2
      - The next header overwrites the origins of a page that waits for its
@@ -45,7 +45,7 @@ results are recorded in ``runs/``.
        counts from unknown contents.
      - serious
      - The loader writes zero to all count-table words during the load.
-     - test=random, test=enables with one lane, the four-state reset
+     - test=one_lane (pages with other symbols back to back on one lane), test=random, the four-state reset
        simulation
    * - R4
      - The order entry is pushed before the framing errors are known, so a
@@ -60,7 +60,7 @@ results are recorded in ``runs/``.
        after power-up.
      - serious
      - Every gate's enable ORs in its domain's reset.
-     - the four-state reset simulation, test=core_reset, test=regs
+     - the four-state reset simulation, test=core_reset, test=registers
    * - R6
      - The register handshake breaks across either reset. A request raised
        during a register port reset still reaches the core and writes, and a
@@ -72,7 +72,7 @@ results are recorded in ``runs/``.
        reset only once the synchronized request is low. The read-data register
        has no reset and loads only on an access. A request seen during a core
        reset is served after it.
-     - test=reg_reset, test=core_reset
+     - test=register_reset, test=core_reset
    * - R7
      - A one-cycle core reset reaches the lanes two cycles after the top. The
        top, already out of reset, takes a stale ``ow_last``, marks a buffer
@@ -88,7 +88,7 @@ results are recorded in ``runs/``.
      - serious
      - ``pg_ready`` is a page credit, raised when a whole page fits and dropped
        at the header. The distributor spends each credit once.
-     - test=enables, one lane with pages back to back
+     - test=one_lane, pages back to back on one lane at full rate
    * - R9
      - A lane sized to exactly 46% at placement grows to about 47.4% with hold
        buffers, the clock tree and the ECO's 2%, and the L has no room for a
@@ -118,7 +118,7 @@ results are recorded in ``runs/``.
        7%.
      - minor
      - The bank skew of R1 separates the threads.
-     - test=zero throughput figure
+     - test=patterns (zero pages and identical blocks)
    * - R13
      - "Well under 32%" SLVT at the base is not a number, and three rounds of
        5% swaps could add 15 points.

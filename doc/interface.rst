@@ -128,6 +128,47 @@ beats are all padding. The blocks are then all zero, so the page comes out as
 origin 1 is ``0x0400`` gives a page decoded from origin 0 in block 1, flagged as
 a header error.
 
+Latency
+-------
+
+The block holds no randomness, so the time a page spends inside an idle engine
+is a fixed number of cycles for given page contents and history. The table
+counts from the cycle in which the header beat is taken on ``in_`` to the cycle
+in which the page's last beat is taken on ``out_``. The figures hold with one
+lane enabled (``CTRL`` = ``0x11`` for lane 0), no gaps between input beats and
+``out_tready`` held high, for the pages below sent in this order as the lane's
+first pages after a core reset. They are the same for each of the four lanes.
+Each page is sent once the one before has left, except text page 2, which
+follows text page 1 at once. The text pages are the first three of the
+reference model's generated text pages (``tests/cases/text_pages.hex``).
+
+=======================================================  ======
+page                                                     cycles
+=======================================================  ======
+queue contention page (see below)                        5,866
+zero page (every byte and origin 0)                      5,804
+zero page with origins 0, 12, 8 and 4                    6,827
+block 0 of text page 0 in all four blocks, one origin    5,804
+text page 0                                              5,835
+text page 1                                              5,823
+text page 2, right behind text page 1                    7,490
+=======================================================  ======
+
+In the contention page, block ``b`` ends in ``(16 - 4b) mod 16`` bytes of
+``0x00``, and byte ``i`` before them is ``1 + i mod 16``. The four blocks then
+mostly write the same successor bank in the same cycles. With origins 0, 12, 8
+and 4 the four threads of a zero page all read bank 0 at every step. In the
+fourth row every block takes the origin of block 0 of text page 0. The last
+beats of text pages 1 and 2 leave 4,137 cycles apart, which is the page period
+of one lane for these pages.
+
+The scatter queues take the blocks in a rotating order that advances in every
+scatter cycle and starts only at a reset. A page whose blocks meet in the queues
+(the contention page and the text pages) can therefore take a few cycles more or
+less after other pages. We saw no such change for the other three pages, and
+moving a header by a few cycles changed no figure in our runs. A design change
+that moves any figure, such as a new arbitration or queue order that still
+gives correct data, must update this table.
 
 Register port
 =============

@@ -25,7 +25,7 @@ module ibwt_tb;
   localparam int READY_LOW = 1;
   localparam int READY_HOLD_LAST = 2;
 
-  // Ports
+  // Bench side of the ports
   logic clk_core;
   logic clk_reg;
   logic rst_core_n;
@@ -33,48 +33,90 @@ module ibwt_tb;
   logic in_tvalid;
   logic in_tlast;
   logic [127:0] in_tdata;
-  wire in_tready;
-  wire out_tvalid;
-  wire out_tlast;
-  wire out_tuser;
-  wire [127:0] out_tdata;
+  logic in_tready;
+  logic out_tvalid;
+  logic out_tlast;
+  logic out_tuser;
+  logic [127:0] out_tdata;
   logic out_tready;
   logic reg_req;
   logic reg_we;
   logic [7:0] reg_addr;
   logic [31:0] reg_wdata;
-  wire reg_ack;
-  wire [31:0] reg_rdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
   logic scan_en;
   logic test_mode;
   logic [7:0] scan_in;
   wire [7:0] scan_out;
+
+  // Design pins
+  logic in_tvalid_pin = 1'b0;
+  logic in_tlast_pin = 1'b0;
+  logic [127:0] in_tdata_pin = '0;
+  wire in_tready_pin;
+  wire out_tvalid_pin;
+  wire out_tlast_pin;
+  wire out_tuser_pin;
+  wire [127:0] out_tdata_pin;
+  logic out_tready_pin = 1'b0;
+  logic reg_req_pin = 1'b0;
+  logic reg_we_pin = 1'b0;
+  logic [7:0] reg_addr_pin = '0;
+  logic [31:0] reg_wdata_pin = '0;
+  wire reg_ack_pin;
+  wire [31:0] reg_rdata_pin;
 
   ibwt_top dut (
     .clk_core (clk_core),
     .clk_reg (clk_reg),
     .rst_core_n (rst_core_n),
     .rst_reg_n (rst_reg_n),
-    .in_tvalid (in_tvalid),
-    .in_tlast (in_tlast),
-    .in_tdata (in_tdata),
-    .in_tready (in_tready),
-    .out_tvalid (out_tvalid),
-    .out_tlast (out_tlast),
-    .out_tuser (out_tuser),
-    .out_tdata (out_tdata),
-    .out_tready (out_tready),
-    .reg_req (reg_req),
-    .reg_we (reg_we),
-    .reg_addr (reg_addr),
-    .reg_wdata (reg_wdata),
-    .reg_ack (reg_ack),
-    .reg_rdata (reg_rdata),
+    .in_tvalid (in_tvalid_pin),
+    .in_tlast (in_tlast_pin),
+    .in_tdata (in_tdata_pin),
+    .in_tready (in_tready_pin),
+    .out_tvalid (out_tvalid_pin),
+    .out_tlast (out_tlast_pin),
+    .out_tuser (out_tuser_pin),
+    .out_tdata (out_tdata_pin),
+    .out_tready (out_tready_pin),
+    .reg_req (reg_req_pin),
+    .reg_we (reg_we_pin),
+    .reg_addr (reg_addr_pin),
+    .reg_wdata (reg_wdata_pin),
+    .reg_ack (reg_ack_pin),
+    .reg_rdata (reg_rdata_pin),
     .scan_en (scan_en),
     .test_mode (test_mode),
     .scan_in (scan_in),
     .scan_out (scan_out)
   );
+
+  // Pins are driven and sampled on the falling edges. A value driven at a rising edge races
+  // with every flop whose clock arrives a delta later (a clock gate, a netlist's clock tree),
+  // and part of the design may take the new value. Outputs move only just after a rising
+  // edge, so the copies hold at each rising edge what the design presents there.
+  always @(negedge clk_core) begin
+    in_tvalid_pin = in_tvalid;
+    in_tlast_pin = in_tlast;
+    in_tdata_pin = in_tdata;
+    out_tready_pin = out_tready;
+    in_tready = in_tready_pin;
+    out_tvalid = out_tvalid_pin;
+    out_tlast = out_tlast_pin;
+    out_tuser = out_tuser_pin;
+    out_tdata = out_tdata_pin;
+  end
+
+  always @(negedge clk_reg) begin
+    reg_req_pin = reg_req;
+    reg_we_pin = reg_we;
+    reg_addr_pin = reg_addr;
+    reg_wdata_pin = reg_wdata;
+    reg_ack = reg_ack_pin;
+    reg_rdata = reg_rdata_pin;
+  end
 
   // Run settings
   real period_ns;
@@ -94,6 +136,7 @@ module ibwt_tb;
   longint page_end_cycles [$];
   bit page_end_flagged [$];
   longint page_out_cycles [$];
+  longint header_cycles [$];
   int page_serial;
   int pages_sent;
   int flagged_sent;
@@ -214,6 +257,7 @@ module ibwt_tb;
       end
       if (input_header[0]) begin
         headers_accepted++;
+        header_cycles.push_back(core_cycle);
         if (first_in_cycle < 0) begin
           first_in_cycle = core_cycle;
         end
@@ -323,6 +367,7 @@ module ibwt_tb;
     page_end_cycles.delete();
     page_end_flagged.delete();
     page_out_cycles.delete();
+    header_cycles.delete();
     pages_sent = 0;
     flagged_sent = 0;
     checks_on = 1'b1;
@@ -900,12 +945,11 @@ module ibwt_tb;
   logic [127:0] case_input [0:16*257-1];
   logic [127:0] case_expected [0:16*256-1];
 
-  // Send pages from a file pair of tests/cases, each cross-checked against the bench's reference
-  task automatic send_case_pages(input string stem, input int count);
+  // Pages from a file pair of tests/cases
+  task automatic read_case_file(input string stem);
     string input_path;
     string expected_path;
     int file;
-    logic [127:0] beat;
     input_path = {"tests/cases/", stem, ".hex"};
     expected_path = {"tests/cases/", stem, "_expected.hex"};
     file = $fopen(input_path, "r");
@@ -928,26 +972,36 @@ module ibwt_tb;
     end
     $readmemh(input_path, case_input);
     $readmemh(expected_path, case_expected);
+  endtask
 
+  // Fill last_column and page_origin from one page of the file read last
+  task automatic take_case_page(input int page);
+    logic [127:0] beat;
+    for (int k = 0; k < 257; k++) begin
+      beat = case_input[257 * page + k];
+      if (beat === NOT_READ || $isunknown(beat)) begin
+        fail($sformatf("case file has no beat %0d on page %0d", k, page));
+      end
+    end
+    beat = case_input[257 * page];
+    for (int block = 0; block < 4; block++) begin
+      page_origin[block] = beat[16 * block +: 16];
+    end
+    for (int n = 0; n < PAGE_BYTES; n++) begin
+      beat = case_input[257 * page + 1 + n / 16];
+      last_column[n] = beat[8 * (n % 16) +: 8];
+    end
+  endtask
+
+  // Send case pages, each cross-checked against the bench's reference
+  task automatic send_case_pages(input string stem, input int count);
+    read_case_file(stem);
     for (int page = 0; page < count; page++) begin
-      for (int k = 0; k < 257; k++) begin
-        beat = case_input[257 * page + k];
-        if (beat === NOT_READ || $isunknown(beat)) begin
-          fail($sformatf("%s has no beat %0d on page %0d", input_path, k, page));
-        end
-      end
-      beat = case_input[257 * page];
-      for (int block = 0; block < 4; block++) begin
-        page_origin[block] = beat[16 * block +: 16];
-      end
-      for (int n = 0; n < PAGE_BYTES; n++) begin
-        beat = case_input[257 * page + 1 + n / 16];
-        last_column[n] = beat[8 * (n % 16) +: 8];
-      end
+      take_case_page(page);
       send_page(KIND_NORMAL, 0);
       for (int k = 0; k < PAGE_BEATS; k++) begin
         if (expected_data[expected_data.size() - PAGE_BEATS + k] !== case_expected[256 * page + k]) begin
-          fail($sformatf("the bench reference and %s differ on page %0d beat %0d", expected_path, page, k));
+          fail($sformatf("the bench reference and tests/cases/%s_expected.hex differ on page %0d beat %0d", stem, page, k));
         end
       end
     end
@@ -1261,11 +1315,115 @@ module ibwt_tb;
     check_idle_registers("after enable changes");
   endtask
 
+  // Exact cycles from a header taken to the page's last beat out, on one lane of an idle
+  // engine with no input gaps and out_tready high, so that a change of arbitration or queue
+  // order fails even with correct data. The scatter queues' rotation starts only at a reset
+  // and moves some figures by a few cycles, so each lane gets these pages in this order as
+  // its first pages after the reset. No content comes from $urandom, which gate-level runs
+  // reseed.
+  localparam int LATENCY_CONTENTION = 5866;
+  localparam int LATENCY_ZERO_PAGE = 5804;
+  localparam int LATENCY_ONE_BANK = 6827;
+  localparam int LATENCY_SAME_BLOCKS = 5804;
+  localparam int LATENCY_TEXT_PAGE = 5835;
+  localparam int LATENCY_FIRST_OF_TWO = 5823;
+  localparam int LATENCY_SECOND_OF_TWO = 7490;
+  localparam int PERIOD_TWO_PAGES = 4137;
+
+  task automatic send_on_idle_engine();
+    wait_drained(40000, "page before a latency page");
+    wait_cycles(100);
+    send_page(KIND_NORMAL, 0);
+  endtask
+
+  task automatic expect_latency(input int page, input int expected, input string what);
+    longint cycles;
+    cycles = page_out_cycles[page] - header_cycles[page];
+    $display("latency: %s, %0d cycles", what, cycles);
+    if (cycles != expected) begin
+      fail($sformatf("%s took %0d cycles from header to last beat, expected %0d", what, cycles, expected));
+    end
+  endtask
+
+  task automatic check_latency(input int lane);
+    longint period;
+    int first;
+
+    reg_write(ADDR_CTRL, (32'h0000_0010 << lane) | 32'h0000_0001);
+    read_case_file("text_pages");
+    first = header_cycles.size();
+
+    // Queue contention. Block b ends in (16 - 4b) mod 16 zeros and cycles through symbols
+    // 1 to 16 before them, so the four blocks mostly write one successor bank at a time.
+    for (int block = 0; block < 4; block++) begin
+      for (int i = 0; i < 1024; i++) begin
+        last_column[1024 * block + i] = (i >= 1024 - ((16 - 4 * block) % 16)) ? 8'h00 : 8'(1 + i % 16);
+      end
+      page_origin[block] = 16'd0;
+    end
+    send_on_idle_engine();
+
+    // Zero page
+    for (int block = 0; block < 4; block++) begin
+      fill_constant(block, 8'h00);
+      page_origin[block] = 16'd0;
+    end
+    send_on_idle_engine();
+
+    // Zero page whose four threads all read bank 0
+    for (int block = 0; block < 4; block++) begin
+      fill_constant(block, 8'h00);
+      page_origin[block] = 16'((16 - 4 * block) % 16);
+    end
+    send_on_idle_engine();
+
+    // Block 0 of text page 0 in all four blocks, with its origin
+    take_case_page(0);
+    for (int i = 0; i < 1024; i++) begin
+      for (int block = 1; block < 4; block++) begin
+        last_column[1024 * block + i] = last_column[i];
+      end
+    end
+    for (int block = 1; block < 4; block++) begin
+      page_origin[block] = page_origin[0];
+    end
+    send_on_idle_engine();
+
+    // Text page 0
+    take_case_page(0);
+    send_on_idle_engine();
+
+    // Text pages 1 and 2 back to back
+    take_case_page(1);
+    send_on_idle_engine();
+    take_case_page(2);
+    send_page(KIND_NORMAL, 0);
+
+    wait_drained(40000, "latency pages");
+    expect_latency(first, LATENCY_CONTENTION, $sformatf("lane %0d, queue contention page", lane));
+    expect_latency(first + 1, LATENCY_ZERO_PAGE, $sformatf("lane %0d, zero page", lane));
+    expect_latency(first + 2, LATENCY_ONE_BANK, $sformatf("lane %0d, zero page on one bank", lane));
+    expect_latency(first + 3, LATENCY_SAME_BLOCKS, $sformatf("lane %0d, four identical blocks", lane));
+    expect_latency(first + 4, LATENCY_TEXT_PAGE, $sformatf("lane %0d, text page", lane));
+    expect_latency(first + 5, LATENCY_FIRST_OF_TWO, $sformatf("lane %0d, first of two pages", lane));
+    expect_latency(first + 6, LATENCY_SECOND_OF_TWO, $sformatf("lane %0d, second of two pages", lane));
+    period = page_out_cycles[first + 6] - page_out_cycles[first + 5];
+    $display("latency: lane %0d, %0d cycles between the last beats of two pages", lane, period);
+    if (period != PERIOD_TWO_PAGES) begin
+      fail($sformatf("lane %0d: two pages back to back ended %0d cycles apart, expected %0d", lane, period, PERIOD_TWO_PAGES));
+    end
+  endtask
+
   task automatic run_one_lane();
     logic [31:0] status;
 
-    // Lane 0 alone, back to back at full rate, each page with other symbols than the last
+    // Latency first, on an idle engine
     configure_traffic(0, 100);
+    for (int lane = 0; lane < 4; lane++) begin
+      check_latency(lane);
+    end
+
+    // Lane 0 alone, back to back at full rate, each page with other symbols than the last
     reg_write(ADDR_CTRL, 32'h0000_0011);
     for (int block = 0; block < 4; block++) begin
       fill_constant(block, 8'h41);
