@@ -95,30 +95,65 @@ $(eval $(call content_stamp,$(LANE_DIR)/stamps/place.sum,$(LANE_DIR)/db/3_scan.o
 $(LANE_DIR)/db/4_place.odb: $(LANE_DIR)/stamps/place.sum
 	$(call layout,$(lane_env),flow/lane/place.tcl,$(LANE_DIR)/logs/4_place.log)
 
+$(eval $(call content_stamp,$(LANE_DIR)/stamps/cts.sum,$(LANE_DIR)/db/4_place.odb $(LANE_SCRIPTS) flow/lane/cts.tcl))
+$(LANE_DIR)/db/5_cts.odb: $(LANE_DIR)/stamps/cts.sum
+	$(call layout,$(lane_env),flow/lane/cts.tcl,$(LANE_DIR)/logs/5_cts.log)
+
+$(eval $(call content_stamp,$(LANE_DIR)/stamps/groute.sum,$(LANE_DIR)/db/5_cts.odb $(LANE_SCRIPTS) flow/lane/groute.tcl))
+$(LANE_DIR)/db/6_groute.odb: $(LANE_DIR)/stamps/groute.sum
+	$(call layout,$(lane_env),flow/lane/groute.tcl,$(LANE_DIR)/logs/6_groute.log)
+
+$(eval $(call content_stamp,$(LANE_DIR)/stamps/route.sum,$(LANE_DIR)/db/6_groute.odb $(LANE_SCRIPTS) flow/lane/route.tcl))
+$(LANE_DIR)/db/7_route.odb: $(LANE_DIR)/stamps/route.sum
+	$(call layout,$(lane_env),flow/lane/route.tcl,$(LANE_DIR)/logs/7_route.log)
+
+$(eval $(call content_stamp,$(LANE_DIR)/stamps/final.sum,$(LANE_DIR)/db/7_route.odb $(LANE_SCRIPTS) flow/lane/finish.tcl))
+$(LANE_DIR)/db/final.odb: $(LANE_DIR)/stamps/final.sum
+	$(call layout,$(lane_env),flow/lane/finish.tcl,$(LANE_DIR)/logs/8_final.log)
+
+# Lane GDS
+# The memories have no layout in the kit and stay empty cells, so their pins are
+# checked against the LEF alone.
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+$(LANE_DIR)/final.gds: $(LANE_DIR)/db/final.odb flow/lib/merge_gds.py
+	python3 flow/lib/merge_gds.py --def $(LANE_DIR)/db/final.def --top ibwt_lane \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) \
+	  $(addprefix --gds ,$(CELL_GDS)) --black-box 'fake*' --out $@ 2>&1 | tee $(LANE_DIR)/logs/9_gds.log
+
 # Lane views for the top
 # Each corner is written in a session of its own, from constraints without the
 # driving cells, so that the clock-to-output of one corner is not taken for another.
-$(LANE_DIR)/views/ibwt_lane.lef $(LANE_DIR)/views/ibwt_lane_slow.lib: $(LANE_DIR)/db/4_place.odb flow/lane/views.tcl
+$(LANE_DIR)/views/ibwt_lane.lef $(LANE_DIR)/views/ibwt_lane_slow.lib: $(LANE_DIR)/db/final.odb flow/lane/views.tcl
 	$(call layout,$(lane_env) FLOW_CORNER=slow,flow/lane/views.tcl,$(LANE_DIR)/logs/5_views_slow.log)
-$(LANE_DIR)/views/ibwt_lane_typical.lib: $(LANE_DIR)/db/4_place.odb flow/lane/views.tcl
+$(LANE_DIR)/views/ibwt_lane_typical.lib: $(LANE_DIR)/db/final.odb flow/lane/views.tcl
 	$(call layout,$(lane_env) FLOW_CORNER=typical,flow/lane/views.tcl,$(LANE_DIR)/logs/5_views_typical.log)
-$(LANE_DIR)/views/ibwt_lane_fast.lib: $(LANE_DIR)/db/4_place.odb flow/lane/views.tcl
+$(LANE_DIR)/views/ibwt_lane_fast.lib: $(LANE_DIR)/db/final.odb flow/lane/views.tcl
 	$(call layout,$(lane_env) FLOW_CORNER=fast,flow/lane/views.tcl,$(LANE_DIR)/logs/5_views_fast.log)
 
 # Lane picture
 $(LANE_DIR)/ibwt_lane_place.png: $(LANE_DIR)/db/4_place.odb flow/lib/picture.tcl
 	FLOW_DEF=$(LANE_DIR)/db/4_place.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl > $(LANE_DIR)/logs/picture.log 2>&1
+$(LANE_DIR)/ibwt_lane_route.png: $(LANE_DIR)/db/final.odb flow/lane/picture.tcl
+	FLOW_DEF=$(LANE_DIR)/db/final.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/lane/picture.tcl > $(LANE_DIR)/logs/picture_route.log 2>&1
 
 # Lane targets
-.PHONY: synth-lane floorplan-lane pdn-lane scan-lane place-lane views-lane picture-lane
+.PHONY: synth-lane floorplan-lane pdn-lane scan-lane place-lane cts-lane groute-lane route-lane final-lane gds-lane signoff-lane views-lane picture-lane
 synth-lane: $(LANE_NETLIST)
 floorplan-lane: $(LANE_DIR)/db/1_floorplan.odb
 pdn-lane: $(LANE_DIR)/db/2_pdn.odb
 scan-lane: $(LANE_DIR)/db/3_scan.odb
 place-lane: $(LANE_DIR)/db/4_place.odb
+cts-lane: $(LANE_DIR)/db/5_cts.odb
+groute-lane: $(LANE_DIR)/db/6_groute.odb
+route-lane: $(LANE_DIR)/db/7_route.odb
+final-lane: $(LANE_DIR)/db/final.odb
+gds-lane: $(LANE_DIR)/final.gds
+signoff-lane: $(LANE_DIR)/final.gds
+	signoff run signoff/ibwt_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ibwt_lane.full
 views-lane: $(LANE_DIR)/views/ibwt_lane.lef $(addprefix $(LANE_DIR)/views/ibwt_lane_,slow.lib typical.lib fast.lib)
-picture-lane: $(LANE_DIR)/ibwt_lane_place.png
+picture-lane: $(LANE_DIR)/ibwt_lane_place.png $(LANE_DIR)/ibwt_lane_route.png
 
 # Top synthesis
 # The lane stays a black box here. Its timing comes from the lane's own view once
@@ -134,7 +169,8 @@ TOP_SCRIPTS := $(FLOW_LIB) flow/top/setup.tcl
 LANE_VIEWS := $(LANE_DIR)/views/ibwt_lane.lef $(LANE_DIR)/views/ibwt_lane_slow.lib
 top_env = FLOW_DESIGN=ibwt_top FLOW_BUILD=$(TOP_DIR) FLOW_SDC=$(TOP_SDC) \
   FLOW_NETLIST=$(TOP_NETLIST) FLOW_LANE_LEF=$(LANE_DIR)/views/ibwt_lane.lef \
-  FLOW_LANE_LIB=$(LANE_DIR)/views/ibwt_lane_slow.lib
+  FLOW_LANE_LIB=$(LANE_DIR)/views/ibwt_lane_slow.lib \
+  FLOW_LANE_FAST_LIB=$(LANE_DIR)/views/ibwt_lane_fast.lib
 
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/floorplan.sum,$(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEWS) $(TOP_SCRIPTS) flow/top/floorplan.tcl,$(KIT_SETTINGS)))
 $(TOP_DIR)/db/1_floorplan.odb: $(TOP_DIR)/stamps/floorplan.sum
@@ -152,12 +188,46 @@ $(eval $(call content_stamp,$(TOP_DIR)/stamps/place.sum,$(TOP_DIR)/db/3_scan.odb
 $(TOP_DIR)/db/4_place.odb: $(TOP_DIR)/stamps/place.sum
 	$(call layout,$(top_env),flow/top/place.tcl,$(TOP_DIR)/logs/4_place.log)
 
-.PHONY: synth-top floorplan-top pdn-top scan-top place-top
+# From the tree on, the top is timed in both modes at the slow and fast corners.
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/cts.sum,$(TOP_DIR)/db/4_place.odb $(LANE_DIR)/views/ibwt_lane_fast.lib $(TOP_SCRIPTS) flow/top/figures.tcl flow/top/cts.tcl constraints/ibwt_top.shift.sdc))
+$(TOP_DIR)/db/5_cts.odb: $(TOP_DIR)/stamps/cts.sum
+	$(call layout,$(top_env),flow/top/cts.tcl,$(TOP_DIR)/logs/5_cts.log)
+
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/route.sum,$(TOP_DIR)/db/5_cts.odb $(TOP_SCRIPTS) flow/top/figures.tcl flow/top/route.tcl))
+$(TOP_DIR)/db/7_route.odb $(TOP_DIR)/db/final.def &: $(TOP_DIR)/stamps/route.sum
+	$(call layout,$(top_env),flow/top/route.tcl,$(TOP_DIR)/logs/7_route.log)
+
+# Top GDS
+# The lanes come from the lane's own GDS and the output buffers stay empty cells.
+TOP_GDS := $(TOP_DIR)/final.gds
+LANE_GDS := $(LANE_DIR)/final.gds
+$(TOP_GDS): $(TOP_DIR)/db/final.def $(LANE_GDS) $(LANE_DIR)/views/ibwt_lane.lef flow/top/merge_gds.py
+	python3 flow/top/merge_gds.py --def $(TOP_DIR)/db/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LANE_DIR)/views/ibwt_lane.lef) \
+	  $(addprefix --gds ,$(CELL_GDS)) --lane-gds $(LANE_GDS) --out $@ 2>&1 | tee $(TOP_DIR)/logs/8_gds.log
+
+# Top picture of the routed layout
+$(TOP_DIR)/ibwt_top_route.png: $(TOP_DIR)/db/final.def flow/top/picture.tcl
+	FLOW_DEF=$(TOP_DIR)/db/final.def FLOW_IMAGE=$@ FLOW_IMAGE_RESOLUTION=0.8 QT_QPA_PLATFORM=offscreen \
+	FLOW_LANE_LEF=$(LANE_DIR)/views/ibwt_lane.lef \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture_route.log 2>&1
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+# Whole sign-off of the top
+.PHONY: signoff-top
+signoff-top: $(TOP_GDS) $(TOP_DIR)/db/final.def
+	signoff run signoff/ibwt_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ibwt_top.full
+
+.PHONY: synth-top floorplan-top pdn-top scan-top place-top cts-top route-top gds-top picture-top
 synth-top: $(TOP_NETLIST)
 floorplan-top: $(TOP_DIR)/db/1_floorplan.odb
 pdn-top: $(TOP_DIR)/db/2_pdn.odb
 scan-top: $(TOP_DIR)/db/3_scan.odb
 place-top: $(TOP_DIR)/db/4_place.odb
+cts-top: $(TOP_DIR)/db/5_cts.odb
+route-top: $(TOP_DIR)/db/7_route.odb
+gds-top: $(TOP_GDS)
+picture-top: $(TOP_DIR)/ibwt_top_route.png
 
 # Floorplan and scan targets
 LAYOUT_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)

@@ -48,3 +48,8 @@ input_pct = [0.0, 55.0]
 output_pct = [0.0, 55.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+[[allow]]
+what = "unread_input"
+names = ["pg_last"]
+reason = "the loader ends a page by counting its 256 data beats, so pg_last is not read; the port stays because the lane's port list is fixed by the specification"

@@ -81,7 +81,8 @@ set final_area [expr {$placed_area + $hold_area + $scan_hold_area + $clock_area 
 # Macro arrangement
 # From west to east: the page buffer with its pins to the east, two columns of
 # count tables facing each other, then four pairs of banks in each of two rows.
-# The backs of neighbouring pairs abut, so no row is cut short between them.
+# The backs of neighbouring macros stand macro_back_gap apart, too close for a
+# row, so no row is cut short between them.
 set page_width [expr {[[$page_buffer getMaster] getWidth] / double($dbu)}]
 set page_height [expr {[[$page_buffer getMaster] getHeight] / double($dbu)}]
 set table_width [expr {[[[lindex $count_tables 0] getMaster] getWidth] / double($dbu)}]
@@ -89,7 +90,7 @@ set table_height [expr {[[[lindex $count_tables 0] getMaster] getHeight] / doubl
 set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
 set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($dbu)}]
 set channel [expr {$pin_channel + 2 * $row_halo}]
-set core_width [expr {$page_width + 2 * $table_width + 8 * $bank_width + 6 * $channel}]
+set core_width [expr {$page_width + 2 * $table_width + 8 * $bank_width + 6 * $channel + 4 * $macro_back_gap}]
 
 # Outline
 # The width is set by the macro rows. The height gives the target utilization,
@@ -164,7 +165,7 @@ foreach {index column_x orientation} [list 0 $x MY 1 [expr {$x + $table_width + 
     set bottom [place_at [lindex $count_tables $index] $column_x [expr {$core_top - $table_height}] $orientation]
     place_at [lindex $count_tables [expr {$index + 2}]] $column_x [expr {$bottom - $table_height - $row_height}] $orientation
 }
-set x [expr {$x + 2 * $table_width + $channel}]
+set x [expr {$x + 2 * $table_width + $channel + $macro_back_gap}]
 
 # Successor banks, two rows of four facing pairs
 # Banks 0 to 7 form the north row and 8 to 15 the row below it. In each pair the
@@ -175,7 +176,7 @@ foreach row {0 1} {
     set row_bottom $row_top
     for {set column 0} {$column < 8} {incr column} {
         set pair [expr {$column / 2}]
-        set bank_x [expr {$banks_west + $pair * (2 * $bank_width + $channel) + ($column % 2) * ($bank_width + $channel)}]
+        set bank_x [expr {$banks_west + $pair * (2 * $bank_width + $channel + $macro_back_gap) + ($column % 2) * ($bank_width + $channel)}]
         set bottom [place_at [lindex $banks [expr {8 * $row + $column}]] $bank_x [expr {$row_top - $bank_height}] [expr {$column % 2 ? "R0" : "MY"}]]
         set row_bottom [expr {min($row_bottom, $bottom)}]
     }

@@ -1,6 +1,7 @@
 # Lane placement at the slow corner
 
 source [file dirname [info script]]/../lib/setup.tcl
+source [file dirname [info script]]/../lib/chains.tcl
 source [file dirname [info script]]/setup.tcl
 
 read_kit_views
@@ -15,6 +16,7 @@ global_placement -timing_driven -density $place_density
 
 # Scan chains by location
 stitch_scan_chains $scan_chains $scan_band
+report_scan_chains $scan_chains $report_dir/4_stitched.chains.txt *first_stage*
 check_constrained 4_stitched
 
 # Port buffers
@@ -39,6 +41,7 @@ check_constrained 4_place
 check_macros
 check_supplies
 report_stage 4_place
+report_scan_chains $scan_chains $report_dir/4_place.chains.txt *first_stage*
 
 save_stage 4_place
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $db_dir/4_place.v

@@ -8,7 +8,7 @@ set view_dir $build_dir/views
 file mkdir $view_dir
 
 read_kit_views $corner
-load_stage 4_place
+load_stage final
 
 # The driving cells come out of the constraints, because the timing model would
 # count the clock port's driver into every arc.
@@ -22,9 +22,11 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $copy
+set ::clock_tree_built 1
 read_checked_sdc $view_sdc
+set_propagated_clock [all_clocks]
 set_kit_parasitics
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
 if {$corner eq "slow"} {

@@ -16,8 +16,7 @@ foreach inst [$block getInsts] {
     }
     set x [lindex $lane_columns [expr {$index % 2}]]
     set y [lindex $lane_rows [expr {$index / 2}]]
-    place_macro -macro_name $name -location [list $x $y] \
-        -orientation [lindex $lane_orients [expr {$index / 2}]] -exact
+    place_on_track $name $x $y [lindex $lane_orients [expr {$index / 2}]]
     $inst setPlacementStatus FIRM
     lappend lanes_placed $index
 }

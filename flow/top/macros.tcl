@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
         set orient R0
     }
     set x [expr {round($x / $site_width) * $site_width}]
-    place_macro -macro_name $name -location [list $x $edge_y] -orientation $orient -exact
+    place_on_track $name $x $edge_y $orient
     $inst setPlacementStatus FIRM
     lappend buffers_placed $index
 }

@@ -42,10 +42,13 @@ set output_step [expr {$output_pin_tracks * $track_step}]
 set span [expr {([llength $output_ports] - 1) * $output_step}]
 set first_track [expr {round((($leg_width + $die_width) / 2.0 * $dbu - $span / 2.0 - $track_origin) / $track_step)}]
 set x [expr {$track_origin + $first_track * $track_step}]
+# The router takes the notch for a wide obstruction, so each pin ends 96 nm short
+# of the notch edge, which is the M5 spacing to wide metal with a margin.
 set pin_length 0.096
+set notch_clearance 0.096
 foreach name $output_ports {
     place_pin -pin_name $name -layer $pin_layer_vertical -pin_size [list 0.024 $pin_length] \
-        -location [list [expr {double($x) / $dbu}] [expr {$notch_y - $pin_length / 2}]]
+        -location [list [expr {double($x) / $dbu}] [expr {$notch_y - $notch_clearance - $pin_length / 2}]]
     set x [expr {$x + $output_step}]
 }
 

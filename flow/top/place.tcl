@@ -22,6 +22,11 @@ global_placement -timing_driven -density $place_density
 source [file dirname [info script]]/chains.tcl
 check_constrained 4_stitched
 
+# Port buffers
+# Every port that switches gets a buffer of its own. The test inputs, which case
+# analysis holds constant, keep the buffer tree that synthesis gave them.
+buffer_ports -inputs -outputs
+
 # Electrical and timing repair, legal placement
 estimate_parasitics -placement
 repair_design
