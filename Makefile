@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include flow/flow.mk
+include flow/checks.mk
 include tools/flow.mk
 include tools/four_state.mk
 
@@ -50,3 +51,14 @@ vt-share: $(LANE_DIR)/db/4_place.odb $(TOP_DIR)/db/4_place.odb
 # the early sign-off of both levels and the four-state reset check
 ci: test-model function-lane function-top place-lane check-floorplan-lane equiv-lane \
     early-lane place-top check-floorplan-top early-top vt-share four-state
+
+# Whole sign-off of every level from a clean checkout
+# Each level is built to GDS and judged in turn. The steps run on after a
+# failure, so that one call reports every miss, and the target fails at the end
+# if any step failed.
+SIGNOFF_STEPS := signoff-lane views-lane signoff-top spef-lane spef-top check-floorplan four-state
+.PHONY: signoff
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
