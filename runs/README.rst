@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow or of the sign-off command. Slack is in ps at
 the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 36.6 ps of setup
 uncertainty, at 820 MHz unless the row says otherwise. Clocks are ideal before
-the clock tree. Area is the standard-cell area without macros. A record of each
+the clock tree. Hold is at the fast corner. Area is the standard-cell area without macros. A record of each
 run that decided something is in this folder, named in the last column.
 
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================
@@ -13,4 +13,8 @@ run    level  commit    stage reached   WNS     TNS       hold    overflow   DRC
 R1     lane   14e2eff   synthesis       n/a     n/a       n/a     n/a        n/a    n/a             ``trial_synthesis.rst``
 R2     lane   14e2eff   placement       +111.3  0         n/a     n/a        n/a    4,331           ``trial_placement.rst``
 R3     top    14e2eff   placement       +81.1   0         n/a     n/a        n/a    1,536           ``trial_placement.rst``
+R4     lane   b6ebe5c   GDS             +161.7  0         +14.9   0          0      4,682           ``first_full_pass.rst``
+R5     top    b6ebe5c   GDS             +49.6   0         +8.9    0          0      1,746           ``first_full_pass.rst``
+R6     lane   b6ebe5c   sign-off        +168.9  0         +15.0   n/a        0      4,682           ``first_full_pass.rst``
+R7     top    b6ebe5c   sign-off        +27.1   0         +9.7    n/a        0      1,746           ``first_full_pass.rst``
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================
