@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/checks.mk
 include tools/flow.mk
 include tools/four_state.mk
+include tools/scan_shift.mk
 
 .PHONY: clean-lane clean-top
 clean-lane:
@@ -19,6 +20,8 @@ clean-top:
 # Verification and sign-off
 SIGNOFF_DIR := build/signoff
 SIGNOFF_JOBS ?= 6
+# --record in SIGNOFF_FLAGS renews runs/signoff.csv from a whole run
+SIGNOFF_FLAGS ?=
 LEVELS := ibwt_lane ibwt_top
 
 .PHONY: test-model function-lane function-top early-lane early-top vt-share ci
@@ -56,7 +59,8 @@ ci: test-model function-lane function-top place-lane check-floorplan-lane equiv-
 # Each level is built to GDS and judged in turn. The steps run on after a
 # failure, so that one call reports every miss, and the target fails at the end
 # if any step failed.
-SIGNOFF_STEPS := signoff-lane views-lane signoff-top spef-lane spef-top check-floorplan four-state
+SIGNOFF_STEPS := signoff-lane views-lane signoff-top check-power-sources-top spef-lane spef-top flat-timing \
+  scan-shift check-floorplan four-state
 .PHONY: signoff
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \

@@ -151,7 +151,7 @@ route-lane: $(LANE_DIR)/db/7_route.odb
 final-lane: $(LANE_DIR)/db/final.odb
 gds-lane: $(LANE_DIR)/final.gds
 signoff-lane: $(LANE_DIR)/final.gds
-	signoff run signoff/ibwt_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ibwt_lane.full
+	signoff run signoff/ibwt_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ibwt_lane.full
 views-lane: $(LANE_DIR)/views/ibwt_lane.lef $(addprefix $(LANE_DIR)/views/ibwt_lane_,slow.lib typical.lib fast.lib)
 picture-lane: $(LANE_DIR)/ibwt_lane_place.png $(LANE_DIR)/ibwt_lane_route.png
 
@@ -216,7 +216,7 @@ $(TOP_DIR)/ibwt_top_route.png: $(TOP_DIR)/db/final.def flow/top/picture.tcl
 # Whole sign-off of the top
 .PHONY: signoff-top
 signoff-top: $(TOP_GDS) $(TOP_DIR)/db/final.def
-	signoff run signoff/ibwt_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ibwt_top.full
+	signoff run signoff/ibwt_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ibwt_top.full
 
 .PHONY: synth-top floorplan-top pdn-top scan-top place-top cts-top route-top gds-top picture-top
 synth-top: $(TOP_NETLIST)
