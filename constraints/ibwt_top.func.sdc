@@ -37,8 +37,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 # The memory views are typical only, so they get twice the derate of the cells.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram*}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram*}]
+# The lanes' register files count here in flat timing.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
 
 source /opt/signoff/sdc.tcl
 

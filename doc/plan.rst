@@ -586,9 +586,24 @@ total                             22.8       16.0
 ===================  ===========  =========  ==========
 
 The lanes draw most of the top grid's current. Each lane's total power (macros,
-cells and clock) comes from the lane's sign-off power run at 850 MHz, and the top's
-IR analysis applies it as a load at that lane's supply pins. A top IR run that
-finds a lane without a load fails.
+cells and clock) is applied as a load at that lane's supply pins in the top's IR
+analysis. The load is a fixed 90 mW a lane, set in the top's sign-off
+configuration: the lane's own sign-off run measured 85.8 mW at 820 MHz, which
+scales to 88.9 mW at 850 MHz. The figure is fixed rather than read from the
+lane's run, because a top run without the lane's report would otherwise count
+the lanes as drawing nothing.
+
+The bumps sit on a 25 um lattice with 16 um pads, VDD and VSS alternating like
+a checkerboard. The top's M8 and M9 straps are 2.0 um wide and repeat every
+6.25 um for each supply, so that every pad lies over two or three straps of its
+own supply. The M7 straps are 0.544 um wide and repeat about every 5.5 um. The
+drop analysis draws each lane supply pin's current at the middle of the pin, and
+most of a lane's pins are straps across its whole width, so the M7 pitch is
+chosen to fit a whole number of times between the two lane columns and a VDD
+and a VSS strap straddle the middle of every lane. In the first pass, with one
+strap per supply every 25 um on M8 and M9 and every 10.88 um on M7 at an
+arbitrary phase, the lanes dropped 6.35% in the top grid, three times the 2%
+share.
 
 
 Sizes

@@ -27,6 +27,19 @@ check_constrained 4_stitched
 # analysis holds constant, keep the buffer tree that synthesis gave them.
 buffer_ports -inputs -outputs
 
+# Timing repair removes buffers that it finds redundant, and in an earlier run it
+# took out_tready's, so the buffer of each port is kept from it.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+
 # Electrical and timing repair, legal placement
 estimate_parasitics -placement
 repair_design
