@@ -60,8 +60,14 @@ set_output_delay {*}$reg_outside -max $reg_share $reg_outputs
 set_output_delay {*}$reg_outside -min 0 $reg_outputs
 
 # Scan chains
-set_input_delay {*}$core_outside -max $stream_share [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+# Chain 0 starts with the clk_reg flops, so scan_in[0] is timed against clk_reg
+# and the other chain inputs against clk_core. Timed against clk_core, scan_in[0]
+# was a crossing whose hold and bound both counted from the clk_core tree.
+set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$reg_outside -max $reg_share [get_ports {scan_in[0]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[0]}]
+set_input_delay {*}$core_outside -max $stream_share $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max $stream_share [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 

@@ -31,10 +31,8 @@ clock_tree_synthesis -max_skew $clock_max_skew -sink_clustering_size $clock_sink
 # than the clk_core tree would have hold repair pad every crossing with the
 # difference, and the padding then breaks the crossings' functional bound. A
 # chain of buffers at the clk_reg port delays that whole tree instead. It aims a
-# little before the clk_core registers (clock_reg_lead), because the first flop
-# of scan chain 0 is a clk_reg flop, and its hold check from scan_in[0] in the
-# shift mode counts from the early clk_core arrival while the functional bound
-# on the same path counts from the late one.
+# little before the clk_core registers (clock_reg_lead), the value with which
+# the first pass met hold in both modes.
 set port_bterm [$block findBTerm clk_reg]
 set port_box [$port_bterm getBBox]
 set chain_x [$port_box xCenter]
