@@ -51,9 +51,10 @@ vt-share: $(LANE_DIR)/db/4_place.odb $(TOP_DIR)/db/4_place.odb
 
 # Continuous integration: function at both levels, the lane and top flows
 # through placement with their floorplan checks, equivalence of the placed lane,
-# the early sign-off of both levels and the four-state reset check
+# the early sign-off of both levels, the four-state reset check and the scan
+# shift through the routed lane
 ci: test-model function-lane function-top place-lane check-floorplan-lane equiv-lane \
-    early-lane place-top check-floorplan-top early-top vt-share four-state
+    early-lane place-top check-floorplan-top early-top vt-share four-state scan-shift-lane
 
 # Whole sign-off of every level from a clean checkout
 # Each level is built to GDS and judged in turn. The steps run on after a
