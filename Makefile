@@ -60,7 +60,7 @@ ci: test-model function-lane function-top place-lane check-floorplan-lane equiv-
 # Each level is built to GDS and judged in turn. The steps run on after a
 # failure, so that one call reports every miss, and the target fails at the end
 # if any step failed.
-SIGNOFF_STEPS := signoff-lane views-lane signoff-top check-power-sources-top spef-lane spef-top flat-timing \
+SIGNOFF_STEPS := signoff-lane views-lane signoff-top views-top check-power-sources-top spef-lane spef-top flat-timing \
   scan-shift check-floorplan four-state
 .PHONY: signoff
 signoff:

@@ -170,10 +170,12 @@ covers each of them.
    * - The top's IR-drop analysis has no load figure for the lanes, which
        draw most of the current. The SRAMs of one lane alone draw 16 x 1.0 +
        4 x 1.2 + 2.0 = 22.8 mW, against 16 mW for the top's eight buffers.
-     - Each lane's total power at 850 MHz (macros, cells and clock), from the
-       lane's own sign-off run, is applied at the lane's supply pins in the
-       top's IR analysis. A top run with a lane that has no load fails.
-     - not run yet, the top's IR analysis comes with the first full sign-off
+     - Each lane copy draws a fixed 90 mW at its supply pins in the top's IR
+       analysis: the lane's own sign-off run measured 85.8 mW at 820 MHz,
+       which scales to 88.9 mW at 850 MHz. The figure stands in the top's
+       sign-off configuration, so that no top run counts a lane at zero.
+     - sign-off IR drop of the top: 6.35% with the first grid (run R7), 1.58%
+       with the rebuilt one (run R9)
    * - After a core reset in the middle of a page, the block and its stream
        neighbours can disagree on where a page starts.
      - After a core reset the upstream sender starts with a header beat, and

@@ -115,9 +115,9 @@ chip grid.
 
 The lanes draw most of the current, since each lane's macros alone draw more
 than the top's eight buffers. Those macro figures rest on typical-only SRAM
-views and are estimates. In the top's IR analysis each lane's total power
-(macros, cells and clock) from the lane's sign-off run is applied as a load at
-the lane's supply pins. The block's total power for the chip's
+views and are estimates. In the top's IR analysis each lane copy draws a fixed
+90 mW (macros, cells and clock) at its supply pins, which covers the lane's
+sign-off power of 85.8 mW at 820 MHz scaled to 850 MHz. The block's total power for the chip's
 budget is the sum of the four lane figures and the top's, as recorded in
 ``runs/`` for each revision.
 
@@ -125,15 +125,17 @@ budget is the sum of the four lane figures and the top's, as recorded in
 Hand-off views
 ==============
 
-The project's Makefile builds all views from a clean checkout, for the
-820 MHz base and for the 850 MHz ECO revision.
+The project's Makefile builds all views of the 820 MHz base from a clean
+checkout: ``make gds-top views-top spef-top`` for the block, with the lane's
+views from ``make views-lane spef-lane``. The 850 MHz revision is not built
+yet.
 
 ==========  ==================================================================
 view        content
 ==========  ==================================================================
 GDS         the block with the lanes merged in
-LEF         outline, signal pins, supply pins on M8 and M9, and the routing
-            layers it uses blocked
+LEF         outline, signal pins, supply pins on M9, and the routing layers
+            it uses blocked
 Liberty     timing model of ``ibwt_top`` at each sign-off corner (the slow
             corner for setup, the fast corner for hold)
 netlist     routed, scan-stitched Verilog of the top and the lane

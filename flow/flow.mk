@@ -213,12 +213,24 @@ $(TOP_DIR)/ibwt_top_route.png: $(TOP_DIR)/db/final.def flow/top/picture.tcl
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture_route.log 2>&1
 	@test -s $@ || { echo "$@ was not written"; exit 1; }
 
+# Top views for the chip
+# As for the lane, each corner is written in a session of its own, from
+# constraints without the driving cells.
+TOP_VIEWS := $(TOP_DIR)/views/ibwt_top.lef $(addprefix $(TOP_DIR)/views/ibwt_top_,slow.lib typical.lib fast.lib)
+$(TOP_DIR)/views/ibwt_top.lef $(TOP_DIR)/views/ibwt_top_slow.lib &: $(TOP_DIR)/db/7_route.odb flow/top/views.tcl
+	$(call layout,$(top_env) FLOW_CORNER=slow,flow/top/views.tcl,$(TOP_DIR)/logs/9_views_slow.log)
+$(TOP_DIR)/views/ibwt_top_typical.lib: $(TOP_DIR)/db/7_route.odb flow/top/views.tcl
+	$(call layout,$(top_env) FLOW_CORNER=typical,flow/top/views.tcl,$(TOP_DIR)/logs/9_views_typical.log)
+$(TOP_DIR)/views/ibwt_top_fast.lib: $(TOP_DIR)/db/7_route.odb flow/top/views.tcl
+	$(call layout,$(top_env) FLOW_CORNER=fast,flow/top/views.tcl,$(TOP_DIR)/logs/9_views_fast.log)
+
 # Whole sign-off of the top
 .PHONY: signoff-top
 signoff-top: $(TOP_GDS) $(TOP_DIR)/db/final.def
 	signoff run signoff/ibwt_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ibwt_top.full
 
-.PHONY: synth-top floorplan-top pdn-top scan-top place-top cts-top route-top gds-top picture-top
+.PHONY: synth-top floorplan-top pdn-top scan-top place-top cts-top route-top gds-top picture-top views-top
+views-top: $(TOP_VIEWS)
 synth-top: $(TOP_NETLIST)
 floorplan-top: $(TOP_DIR)/db/1_floorplan.odb
 pdn-top: $(TOP_DIR)/db/2_pdn.odb
