@@ -5,7 +5,12 @@ Each row is one run of the flow or of the sign-off command. Slack is in ps at
 the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 36.6 ps of setup
 uncertainty, at 820 MHz unless the row says otherwise. Clocks are ideal before
 the clock tree. Hold is at the fast corner. Area is the standard-cell area without macros. A record of each
-run that decided something is in this folder, named in the last column.
+run that decided something is in this folder, named in the last column. R8 was
+built from an uncommitted working tree that held the M8/M9 change and the port
+buffer fix of e7473a9 but not its M7 phase, and was judged on IR drop and the
+electrical checks only. R9 was judged on IR drop, the electrical checks and
+slack, whose figures the row gives. Sign-off figures of whole runs are kept in
+``signoff.csv``, which ``make signoff SIGNOFF_FLAGS=--record`` renews.
 
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================
 run    level  commit    stage reached   WNS     TNS       hold    overflow   DRC    cell area um2   record
@@ -17,4 +22,9 @@ R4     lane   b6ebe5c   GDS             +161.7  0         +14.9   0          0  
 R5     top    b6ebe5c   GDS             +49.6   0         +8.9    0          0      1,746           ``first_full_pass.rst``
 R6     lane   b6ebe5c   sign-off        +168.9  0         +15.0   n/a        0      4,682           ``first_full_pass.rst``
 R7     top    b6ebe5c   sign-off        +27.1   0         +9.7    n/a        0      1,746           ``first_full_pass.rst``
+R8     top    (tree)    GDS, partial    n/a     n/a       n/a     n/a        n/a    n/a             ``second_pass.rst``
+R9     top    e7473a9   GDS, partial    -12.6   -12.6     +2.2    0          n/a    1,750           ``second_pass.rst``
+R10    top    9287ca6   GDS             +88.5   0         +8.0    0          0      1,812           ``second_pass.rst``
+R11    lane   61b59c0   sign-off        +168.9  0         +15.0   n/a        0      4,682           ``second_pass.rst``
+R12    top    61b59c0   sign-off        +113.2  0         +7.6    n/a        0      1,812           ``second_pass.rst``
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================

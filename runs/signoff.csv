@@ -12,3 +12,17 @@ ibwt_lane,setup_slack_ns,0.168898
 ibwt_lane,synth_cells,26455
 ibwt_lane,timed_endpoints,25356
 ibwt_lane,wire_length_um,250123
+ibwt_top,bench_bytes_per_kcycle,3443
+ibwt_top,cell_area_um2,1812.37
+ibwt_top,core_area_um2,141916
+ibwt_top,die_area_um2,252385
+ibwt_top,excepted_endpoints,158
+ibwt_top,exceptions,12
+ibwt_top,hold_slack_ns,0.007634
+ibwt_top,max_delays_ns,1.2195
+ibwt_top,period_ns,1.2195
+ibwt_top,power_mw,396.47
+ibwt_top,setup_slack_ns,0.113213
+ibwt_top,synth_cells,7303
+ibwt_top,timed_endpoints,11450
+ibwt_top,wire_length_um,458449
