@@ -59,10 +59,11 @@ utilization. The top's die is the L in a 638.496 x 395.280 um box
 (252,385 um2).
 
 Open, each listed in [signoff/pending](signoff/pending): the lane's mutant
-score (83.3% against 85%; the five survivors leave the ports unchanged, as far
-as reading, a one-cycle proof and port traces show, so no sharper test was
-found) and, through it, the top's levels check. The top passes every other check. The ECO to 850 MHz is
-not started. The design is not signed off.
+score (83.3% against 85%) and, through it, the top's levels check. The five
+surviving mutants leave the ports unchanged as far as reading shows, and for
+the chaser's one a one-cycle proof and port traces of every run agree, so no
+sharper test was found. The top passes every other check. The ECO to 850 MHz
+is not started. The design is not signed off.
 
 ## Layout of the repository
 
