@@ -163,6 +163,18 @@ skew 100.2 ps, mutants 93.3% (control 90.0%), lines 100% and branches 99.7%,
 and 14,566 placed, no DRC violations beyond the classes that stock blocks show
 and no router markers. The run took 41 minutes on eight jobs.
 
+Clean rebuild
+-------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8`` on a fresh clone of e5358e5, with an
+empty HOME, rebuilt both levels from the committed files and ran every step in
+60.5 minutes, ending with exit 0. Both whole runs gave the verdicts and figures
+above (top setup +113.2 ps, hold +7.6 ps, IR drop 1.58%, power 396.5 mW), the
+record check passed at both levels, the committed feed points matched the
+rebuilt grid, and flat timing, the scan shift, the floorplan checks and the
+four-state check passed with the same figures. The lock check was not
+applicable there, since the clone stood outside the project's usual place.
+
 What is still open
 ------------------
 
