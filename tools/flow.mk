@@ -29,3 +29,15 @@ LANE_EQUIV_DIR := $(LANE_DIR)/equiv
 equiv-lane: $(LANE_DIR)/db/4_place.odb tools/equiv.sh tools/equiv_lane.yaml
 	tools/equiv.sh ibwt_lane $(LANE_EQUIV_DIR) $(LANE_DIR)/db/4_place.v tools/equiv_lane.yaml \
 	  "$(LANE_RTL)" "$(SLOW_LIBS)" $(THREADS)
+
+# Equivalence of each ECO round's netlist with the frozen RTL
+# The hints come from the synthesis of the 820 MHz revision, which the rounds
+# start from. The top is compared with its lanes as black boxes.
+.PHONY: equiv-eco equiv-eco-lane equiv-eco-top
+equiv-eco: equiv-eco-lane equiv-eco-top
+equiv-eco-lane: $(LANE850_DIR)/db/final.odb tools/equiv.sh tools/equiv_lane.yaml
+	tools/equiv.sh ibwt_lane $(LANE850_DIR)/equiv $(LANE850_DIR)/db/final.v tools/equiv_lane.yaml \
+	  "$(LANE_RTL)" "$(SLOW_LIBS)" $(THREADS) $(LANE_DIR)/synth/stages
+equiv-eco-top: $(TOP850_DIR)/db/7_route.odb tools/equiv.sh tools/equiv_top.yaml
+	tools/equiv.sh ibwt_top $(TOP850_DIR)/equiv $(TOP850_DIR)/db/final.v tools/equiv_top.yaml \
+	  "$(TOP_RTL)" "$(SLOW_LIBS)" $(THREADS) $(TOP_DIR)/synth/stages ibwt_lane
