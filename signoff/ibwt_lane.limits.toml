@@ -27,3 +27,8 @@ uncertainty_ns = [0.010, 0.300]
 macro_mw.fakeram7_256x32 = 1.0
 macro_mw.fakeregfile_128x64 = 1.2
 macro_mw.fakeram_256x128 = 2.0
+
+# Outline at RTL freeze: 181.494 x 163.890 um die for 46% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 29750

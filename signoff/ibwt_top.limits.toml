@@ -59,3 +59,8 @@ macro_mw.fakeram_256x128 = 2.0
 [[goal]]
 figure = "bench_bytes_per_kcycle"
 min = 2900
+
+# Outline at RTL freeze: the L in a 638.496 x 395.280 um box (bounding box)
+[[goal]]
+figure = "die_area_um2"
+max = 252400
