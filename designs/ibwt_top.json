@@ -73,7 +73,8 @@
       "+test=stall",
       "+test=core_reset",
       "+test=register_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=shift"
     ]
   },
   "spec": "doc/plan.rst",

@@ -353,6 +353,28 @@ it has seen the other side's level low. An acknowledge left over from before a
 reset is therefore never taken for a new one.
 
 
+Scan shift
+==========
+
+In a scan shift the tester holds ``test_mode`` and ``scan_en`` high and runs
+both clocks. ``test_mode`` keeps every clock gate open, and ``scan_en`` holds
+every memory enable low, so no macro is read or written. In the netlist the
+chains pass through every flop of the top and of the lanes, the reset
+synchronizers and the register port included, so a shift replaces the whole
+state of the block.
+
+A shift therefore drops every page in flight. The memories keep their contents,
+but none of it is used again. After a shift the host must lower ``scan_en`` and
+then ``test_mode``, and apply both resets as at power-up, before it sends a
+header or makes a register access. The outputs mean nothing from the start of
+the shift until the resets have acted, and the block then behaves as after a
+core reset (section "Core reset alone").
+
+The RTL has no chains, and there a shift only opens the clock gates and blocks
+the macros. The units keep running on read data that was never read, so pages
+in flight still come out wrong if the resets are left out.
+
+
 Requests that meet
 ==================
 
@@ -385,6 +407,11 @@ a lane writing ``ow_`` words while the          no interaction, the two are diff
 streamer reads its other buffer                 macros
 order entry pushed and popped in one cycle      both act, ORDER_COUNT is unchanged and
                                                 PAGES_IN and PAGES_OUT both count
+threads of a lane's chaser ready in the same    the order is free within the figures of
+cycle                                           section "Latency". Up to two threads on
+                                                different banks are served, and which of
+                                                the two slots takes a thread is not
+                                                specified
 ``out_tready`` low on a page's last beat with   no buffer is freed until the beat is taken,
 every lane full                                 and ``in_tready`` stays low at the next
                                                 header for as long as it takes
@@ -477,6 +504,55 @@ Status and control
 ``lane_busy`` is high from the header the lane accepts until it sends the last
 ``ow_`` word of its last page. ``lane_en`` is the lane's ``LANE_EN`` bit.
 
+Memory accesses
+---------------
+
+The lane's power figures and its scan plan rest on the rules below, which the
+RTL follows. A page passes through the phases load, count, prefix, scatter and
+chase, and the next page's load, count and prefix can run during the chase of
+the one before (*Fluorite-IBWT design specification*, section "Phase
+schedule"). Every access is one enable at the macro's pins, sampled at one
+rising edge.
+
+=====================  ===========  ===============================================
+macro                  phase        accesses in one page
+=====================  ===========  ===============================================
+page buffer            load         one write for each data beat, in the cycle
+(``u_page_buf``)                    after the beat reaches the lane pins, so every
+                                    word is written once
+page buffer            count        256 reads, every word once
+page buffer            scatter      256 reads, every word once
+count table ``b``      load         one write of zero (full mask) for each of data
+(``u_count_table_b``)               beats 0 to 127, so every word is written once
+count table ``b``      count        1,024 reads and 1,024 single-field writes
+count table ``b``      prefix       128 reads and 128 writes, every word once each
+count table ``b``      scatter      1,024 reads and 1,024 single-field writes, and
+                                    one more write in each cycle the block waits
+                                    for a full queue (one more read too, unless it
+                                    was the block's last symbol)
+bank ``k``             scatter      256 writes, every word once
+(``u_bank_k``)
+bank ``k``             chase        one read for each hop whose entry lies in
+                                    bank ``k``
+=====================  ===========  ===============================================
+
+No macro is enabled in any other phase of its page, and none while the lane is
+idle. Neither the page buffer nor the count tables are read during the load,
+and data beats 128 to 255 leave the count tables alone.
+
+The chase makes 1,024 hops in each block, one read each. A bank is read only in
+a cycle in which one of the chaser's two slots issues to it, and by one slot at
+most. The hops of block ``b`` read the entries along its walk. The first is entry
+``1024*b`` plus the block's origin, and each next one is the successor index ``T``
+of the entry before. The bank of each hop, and so every bank's count of reads,
+follows from the page and its origins alone. For example, a zero page with origins 0, 12, 8 and 4 reads bank
+0 in all 4,096 hops. A bank is never written and read in the same page phase,
+because the scatter of a page starts only after the chase before it has ended.
+
+While ``scan_en`` is high, no macro of the lane is enabled. Each memory wrapper
+ANDs its enables with ``~scan_en``, so this holds for reads and writes alike and
+in every phase.
+
 Reset at the lane
 -----------------
 
@@ -485,3 +561,9 @@ cycles. The lane drives ``pg_ready``, ``ow_valid``, ``ow_last`` and ``lane_busy`
 from the second cycle of its reset until the reset ends, and ignores ``pg_`` and
 ``ow_free`` during it. The top leaves reset in the same cycle as the lanes and
 sends no page beat during the reset.
+
+A unit that was busy when the reset came can still make its accesses of the
+first cycle of the reset, so any macro of the lane may be enabled then. From
+the second cycle of the reset until it ends, no macro is enabled. After the
+reset, the first accesses are those of the first data beat (the page-buffer
+write and the clear of count-table word 0).

@@ -1696,6 +1696,88 @@ module ibwt_tb;
     check_idle_registers("after the core resets");
   endtask
 
+  // Scan shift from scan_in with the clocks running. Outside the netlist's chains only the
+  // macros see it, so a shift in mid-traffic blocks their accesses and scrambles pages. In
+  // the netlist the outputs and the register port move during the shift, so neither is
+  // judged until the resets that follow.
+  task automatic scan_shift(input int cycles);
+    checks_on = 1'b0;
+    reg_checks_on = 1'b0;
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    @(negedge clk_core);
+    scan_en = 1'b1;
+    repeat (cycles) begin
+      scan_in = 8'($urandom);
+      @(negedge clk_core);
+    end
+    scan_en = 1'b0;
+    scan_in = 8'h0;
+    @(negedge clk_core);
+    test_mode = 1'b0;
+  endtask
+
+  // Both resets, as the host must apply them after a shift
+  task automatic reset_after_shift();
+    fork
+      core_reset(20);
+      begin
+        @(posedge clk_reg);
+        #(2.7);
+        rst_reg_n = 1'b0;
+        repeat (3) @(posedge clk_reg);
+        #(4.1);
+        rst_reg_n = 1'b1;
+        repeat (4) @(posedge clk_reg);
+        reg_checks_on = 1'b1;
+      end
+    join
+    while (core_reset_seen) begin
+      @(posedge clk_core);
+    end
+    reg_expect(ADDR_CTRL, CTRL_RESET, "after a shift and both resets");
+    reg_expect(ADDR_ERROR, 32'h0, "after a shift and both resets");
+    check_idle_registers("after a shift and both resets");
+  endtask
+
+  task automatic run_shift();
+    int waited;
+
+    // Shift with pages inside every lane and the input between pages
+    configure_traffic(10, 90);
+    for (int page = 0; page < 10; page++) begin
+      send_random_page(-1);
+    end
+    wait_input_taken(60000, "pages before the first shift");
+    waited = 0;
+    while (!(pages_out >= 1 && out_tvalid && out_beat_index > 40)) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 40000) begin
+        fail("traffic never reached the shift point");
+      end
+    end
+    $display("shift: %0d of %0d pages out, output at beat %0d", pages_out, headers_accepted, out_beat_index);
+    scan_shift(300);
+    reset_after_shift();
+
+    // The pages after the resets must come out right.
+    configure_traffic(10, 90);
+    for (int page = 0; page < 8; page++) begin
+      send_random_page(-1);
+    end
+    wait_drained(120000, "pages after a shift in mid-traffic");
+    check_idle_registers("after a shift in mid-traffic");
+
+    // Shift with nothing inside, then the text pages
+    scan_shift(40);
+    reset_after_shift();
+    configure_traffic(0, 100);
+    send_case_pages("text_pages", 4);
+    wait_drained(60000, "pages after a shift at rest");
+    check_idle_registers("after a shift at rest");
+  endtask
+
   logic [31:0] held_result;
 
   // Register-port reset while an access is in flight. The host either drops reg_req with the
@@ -1958,6 +2040,7 @@ module ibwt_tb;
       "core_reset": run_core_reset();
       "register_reset": run_register_reset();
       "registers": run_registers();
+      "shift": run_shift();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
