@@ -7,9 +7,12 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include flow/checks.mk
+include eco/eco.mk
+include flow/handoff.mk
 include tools/flow.mk
 include tools/four_state.mk
 include tools/scan_shift.mk
+include tools/macro_watch.mk
 
 .PHONY: clean-lane clean-top
 clean-lane:
@@ -51,19 +54,43 @@ vt-share: $(LANE_DIR)/db/4_place.odb $(TOP_DIR)/db/4_place.odb
 
 # Continuous integration: function at both levels, the lane and top flows
 # through placement with their floorplan checks, equivalence of the placed lane,
-# the early sign-off of both levels, the four-state reset check and the scan
-# shift through the routed lane
-ci: test-model function-lane function-top place-lane check-floorplan-lane equiv-lane \
+# the early sign-off of both levels, the four-state reset check, the scan
+# shift through the routed lane, and the 850 MHz design descriptions
+ci: test-model check-designs-850 function-lane function-top place-lane check-floorplan-lane equiv-lane \
     early-lane place-top check-floorplan-top early-top vt-share four-state scan-shift-lane
 
-# Whole sign-off of every level from a clean checkout
-# Each level is built to GDS and judged in turn. The steps run on after a
-# failure, so that one call reports every miss, and the target fails at the end
-# if any step failed.
-SIGNOFF_STEPS := signoff-lane views-lane signoff-top views-top check-power-sources-top spef-lane spef-top flat-timing \
-  scan-shift check-floorplan four-state
+# Whole sign-off of both revisions from a clean checkout
+# The 820 MHz levels are built to GDS first. The base's sign-off runs and the
+# 850 MHz revision (ECO rounds, views and its sign-off runs) then go side by
+# side, and the project's own checks follow. The steps run on after a failure,
+# so that one call reports every miss, and the target fails at the end if any
+# step failed.
+SIGNOFF_BUILD_STEPS := gds-lane views-lane gds-top views-top
+SIGNOFF_BASE_STEPS := signoff-lane signoff-top
+SIGNOFF_850_STEPS := eco-lane gds-lane-850 views-lane-850 eco-top gds-top-850 views-top-850 \
+  signoff-lane-850 signoff-top-850
+SIGNOFF_CHECK_STEPS := check-power-sources-top spef-lane spef-top spef-lane-850 spef-top-850 \
+  flat-timing flat-timing-850 check-eco equiv-eco check-designs-850 scan-shift check-floorplan four-state
+SIGNOFF_STREAM_LOG := $(SIGNOFF_DIR)/revision_850.log
+# Once built, the 820 MHz databases are taken as they are, so that the two
+# streams never check the same stages at once.
+SIGNOFF_BUILT := $(addprefix -o ,$(LANE_DIR)/db/final.odb $(TOP_DIR)/db/7_route.odb $(TOP_DIR)/db/final.def)
 .PHONY: signoff
 signoff:
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	@mkdir -p $(SIGNOFF_DIR)
+	@failed=""; for step in $(SIGNOFF_BUILD_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	( revision_failed=""; for step in $(SIGNOFF_850_STEPS); do \
+	  $(MAKE) --no-print-directory $(SIGNOFF_BUILT) $$step || revision_failed="$$revision_failed $$step"; done; \
+	  echo "850 MHz steps failed:$$revision_failed" ) > $(SIGNOFF_STREAM_LOG) 2>&1 & stream=$$!; \
+	for step in $(SIGNOFF_BASE_STEPS); do \
+	  $(MAKE) --no-print-directory $(SIGNOFF_BUILT) $$step || failed="$$failed $$step"; done; \
+	wait $$stream || failed="$$failed revision-850"; \
+	grep -E '^(SIGNOFF|PASS|FAIL|OPEN)|^850 MHz' $(SIGNOFF_STREAM_LOG); \
+	streamed=$$(sed -n 's/^850 MHz steps failed://p' $(SIGNOFF_STREAM_LOG)); \
+	test -n "$$(grep '^850 MHz steps failed' $(SIGNOFF_STREAM_LOG))" || failed="$$failed revision-850"; \
+	failed="$$failed$$streamed"; \
+	for step in $(SIGNOFF_CHECK_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	@echo "make signoff: every step passed"

@@ -39,6 +39,11 @@ foreach lane $lanes {
 # internal pins here. Port budgets count from the built tree's mean arrival.
 set ::clock_tree_built 1
 read_checked_sdc constraints/${design}.$mode.sdc
+if {$mode eq "func" && [info exists ::env(FLOW_EXTRA_SDC)]} {
+    foreach path $::env(FLOW_EXTRA_SDC) {
+        read_checked_sdc $path
+    }
+}
 set_propagated_clock [all_clocks]
 
 # Constraint check

@@ -11,8 +11,8 @@ load_stage 7_route
 set view_dir $build_dir/views
 file mkdir $view_dir
 
-# The kit has one set of RC rules, so one extraction serves both corners.
+# The kit has one set of RC rules, so one extraction serves every corner.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
     write_spef $view_dir/${design}_$corner.spef
 }

@@ -1,0 +1,41 @@
+# Hand-off views of both revisions
+# Each revision's folder holds, for the lane and the top: GDS, LEF, Liberty of
+# each corner, the final netlist, SPEF of each corner and the SDC of each mode.
+
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+
+# $(1) revision, $(2) level name, $(3) build folder, $(4) environment, $(5) final database stage
+define handoff_level
+	@rm -rf $(HANDOFF_DIR)/$(1)/$(2)
+	@mkdir -p $(HANDOFF_DIR)/$(1)/$(2)
+	cp $(3)/final.gds $(HANDOFF_DIR)/$(1)/$(2)/$(2).gds
+	cp $(3)/db/final.v $(HANDOFF_DIR)/$(1)/$(2)/$(2).v
+	cp $(3)/views/$(2).lef $(HANDOFF_DIR)/$(1)/$(2)/
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(3)/views/$(2)_$$corner.lib $(3)/views/$(2)_$$corner.spef $(HANDOFF_DIR)/$(1)/$(2)/ || exit 1; done
+	for mode in $(HANDOFF_MODES); do \
+	  rm -f $(HANDOFF_DIR)/$(1)/$(2)/$(2).$$mode.sdc; \
+	  $(MAKE) --no-print-directory handoff-sdc HANDOFF_ENV="$(4) FLOW_MODE=$$mode FLOW_SDC_OUT=$(HANDOFF_DIR)/$(1)/$(2)/$(2).$$mode.sdc" \
+	    HANDOFF_LOG=$(HANDOFF_DIR)/logs/$(1)_$(2)_$$mode.log || exit 1; done
+	@for file in $(2).gds $(2).lef $(2).v $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib $(2)_$(corner).spef) \
+	  $(foreach mode,$(HANDOFF_MODES),$(2).$(mode).sdc); do \
+	  test -s $(HANDOFF_DIR)/$(1)/$(2)/$$file || { echo "handoff: $(1)/$(2)/$$file is missing"; exit 1; }; done
+endef
+
+.PHONY: handoff handoff-820 handoff-850 handoff-sdc
+handoff: handoff-820 handoff-850
+
+handoff-820: gds-lane views-lane gds-top views-top
+	$(MAKE) --no-print-directory spef-lane spef-top
+	$(call handoff_level,820,ibwt_lane,$(LANE_DIR),$(lane_env))
+	$(call handoff_level,820,ibwt_top,$(TOP_DIR),$(top_env))
+
+handoff-850: gds-lane-850 views-lane-850 gds-top-850 views-top-850
+	$(MAKE) --no-print-directory spef-lane-850 spef-top-850
+	$(call handoff_level,850,ibwt_lane,$(LANE850_DIR),$(lane850_env) FLOW_EXTRA_SDC=$(ECO_SDC))
+	$(call handoff_level,850,ibwt_top,$(TOP850_DIR),$(top850_env) FLOW_EXTRA_SDC=$(ECO_SDC))
+
+handoff-sdc:
+	$(call layout,$(HANDOFF_ENV),flow/mode_sdc.tcl,$(HANDOFF_LOG))
