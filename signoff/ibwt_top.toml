@@ -31,6 +31,7 @@ name = "ibwt_lane"
 lef = "build/lane/views/ibwt_lane.lef"
 gds = "build/lane/final.gds"
 lib = { slow = "build/lane/views/ibwt_lane_slow.lib", typical = "build/lane/views/ibwt_lane_typical.lib", fast = "build/lane/views/ibwt_lane_fast.lib" }
+report = "build/signoff/ibwt_lane.full/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
