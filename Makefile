@@ -55,9 +55,10 @@ vt-share: $(LANE_DIR)/db/4_place.odb $(TOP_DIR)/db/4_place.odb
 # Continuous integration: function at both levels, the lane and top flows
 # through placement with their floorplan checks, equivalence of the placed lane,
 # the early sign-off of both levels, the four-state reset check, the scan
-# shift through the routed lane, and the 850 MHz design descriptions
+# shift through the routed lane, the 850 MHz design descriptions and the lane
+# macro monitor
 ci: test-model check-designs-850 function-lane function-top place-lane check-floorplan-lane equiv-lane \
-    early-lane place-top check-floorplan-top early-top vt-share four-state scan-shift-lane
+    early-lane place-top check-floorplan-top early-top vt-share four-state scan-shift-lane macro-watch
 
 # Whole sign-off of both revisions from a clean checkout
 # The 820 MHz levels are built to GDS first. The base's sign-off runs and the
@@ -70,7 +71,8 @@ SIGNOFF_BASE_STEPS := signoff-lane signoff-top
 SIGNOFF_850_STEPS := eco-lane gds-lane-850 views-lane-850 eco-top gds-top-850 views-top-850 \
   signoff-lane-850 signoff-top-850
 SIGNOFF_CHECK_STEPS := check-power-sources-top spef-lane spef-top spef-lane-850 spef-top-850 \
-  flat-timing flat-timing-850 check-eco equiv-eco check-designs-850 scan-shift check-floorplan four-state
+  flat-timing flat-timing-850 check-eco equiv-eco check-designs-850 scan-shift check-floorplan four-state \
+  macro-watch
 SIGNOFF_STREAM_LOG := $(SIGNOFF_DIR)/revision_850.log
 # Once built, the 820 MHz databases are taken as they are, so that the two
 # streams never check the same stages at once.
