@@ -3,10 +3,11 @@ Fluorite-IBWT integration notes
 ===============================
 
 Fluorite-IBWT is delivered as one hard block, ``ibwt_top``, with an L-shaped
-outline of about 667 x 363 um. The notch at the northeast corner, about 267 x
-163 um, is left for the host DMA block. The exact outline follows from the
-measured lane and comes with the LEF. Inside are the top logic, eight output buffers and
-four copies of the hardened lane ``ibwt_lane``. The ports and registers are
+outline in a 638.496 x 395.280 um box. The notch at the northeast corner,
+255.420 x 177.930 um, is left for the host DMA block (R10). Inside are the top
+logic, eight output buffers and four copies of the hardened lane ``ibwt_lane``.
+The block comes in two revisions with the same outline and pins, the base at
+820 MHz and an ECO revision at 850 MHz. The ports and registers are
 specified in *Fluorite-IBWT port and register specification*, and the design,
 floorplan and budgets in *Fluorite-IBWT design specification*. These notes
 cover what the chip around the block has to provide. Measured figures and the
@@ -43,6 +44,15 @@ in phase, and the lockup latch at the domain boundary of chain 0 absorbs the
 skew between the two trees.
 
 
+Memory timing
+=============
+
+The SRAM macros come with typical-only timing views. The constraints derate
+them by 10% early and late, where the cells get 5%, at every corner. All
+memory timing is therefore an estimate, and so is every slack of a path that
+starts or ends at a memory.
+
+
 Resets and the stream neighbours
 ================================
 
@@ -66,8 +76,16 @@ The simplest way is to reset both neighbours from the same source as
 sender's partial page and the receiver's partial page around the reset.
 
 A core reset also returns CTRL to its reset value, with the engine and all
-lanes enabled. Software that runs with other enables must write CTRL again. A
-register port reset disturbs no page.
+lanes enabled. Software that runs with other enables must write CTRL again.
+
+A register port reset disturbs no page, so the stream neighbours carry on. It
+abandons the register access in flight, which may or may not have been
+performed and is never acknowledged. The bridge must therefore drop
+``reg_req`` and wait for ``reg_ack`` to be low before its next request, and
+software treats the access as failed. A read can simply be repeated. Before
+it repeats a write, software reads the register back, because a write to
+ERROR that was already performed could clear a newer error of the same kind
+the second time.
 
 
 Register port
@@ -90,11 +108,22 @@ Test
 
 The block has eight scan chains, with ``scan_in[k]`` and ``scan_out[k]`` as the
 ends of chain ``k``. Chain ``k`` runs through the top's own segment ``k`` and then
-chain ``k`` of ``u_lane0``, ``u_lane1``, ``u_lane2`` and ``u_lane3`` in that order.
+chain ``k`` of ``u_lane2``, ``u_lane0``, ``u_lane1`` and ``u_lane3`` in that order.
 The ``clk_reg`` flops sit at the head of chain 0, followed by a lockup latch.
-From the estimated flop counts (about 2,000 in the top and 4,500 in each lane) a
-chain holds about 2,500 flops, so one load takes about 25 us at 100 MHz. The
-exact lengths come with the netlist.
+The chains were traced in the routed netlists and a pattern was shifted through
+each of them in simulation (``make scan-shift`` on R10):
+
+=============================  =====  ==========
+chain                          flops  output
+=============================  =====  ==========
+block, chains 0, 2 and 5       3,118  true
+block, chains 1, 3, 4, 6, 7    3,119  inverted
+each chain inside a lane       719    inverted
+=============================  =====  ==========
+
+An inverting chain delivers the complement of what was shifted in. Scan
+shifts at 100 MHz, so one load of the longest chain takes 3,119 cycles, or
+31.2 us.
 
 ``test_mode`` is held high for the whole test. It opens all clock gates.
 ``scan_en`` is high while shifting. Both must be low in functional operation.
@@ -108,54 +137,112 @@ Power
 
 The block takes its supply on the M8 and M9 straps of its grid, which cover
 the whole L and are fed from the bump array above the block. The block's static
-drop limit applies per rail from those straps down, and the block splits it
-between the top grid and each lane (*Fluorite-IBWT design specification*,
-section "Power grid and IR drop"). The drop above the straps belongs to the
-chip grid.
+drop limit of 3% applies per rail from those straps down. The drop above the
+straps belongs to the chip grid. Inside the block each lane takes 1% and the
+top grid 2% (*Fluorite-IBWT design specification*, section "Power grid and IR
+drop"), and both levels were measured within their shares:
+
+=====  ======  ===========================  =====
+level  share   worst static drop            run
+=====  ======  ===========================  =====
+lane   1%      0.50%                        R11
+top    2%      1.58% on VSS, 1.08% on VDD   R12
+=====  ======  ===========================  =====
 
 The lanes draw most of the current, since each lane's macros alone draw more
 than the top's eight buffers. Those macro figures rest on typical-only SRAM
 views and are estimates. In the top's IR analysis each lane copy draws a fixed
-90 mW (macros, cells and clock) at its supply pins, which covers the lane's
-sign-off power of 85.8 mW at 820 MHz scaled to 850 MHz. The block's total power for the chip's
-budget is the sum of the four lane figures and the top's, as recorded in
-``runs/`` for each revision.
+90 mW (macros, cells and clock) at its supply pins. The lane's own sign-off
+measured 85.8 mW at 820 MHz (R11), which scales to 88.9 mW at 850 MHz, and the
+850 MHz revision confirms the load with its own lane sign-off, which measured
+88.0 mW (R15). With each lane counted at 90 mW the top's sign-off gives
+396.5 mW for the whole block at 820 MHz (R12). The block's total power for the
+chip's budget is the sum of the four lane figures and the top's, as recorded
+in ``runs/`` for each revision.
 
 
 Hand-off views
 ==============
 
-The project's Makefile builds all views of the 820 MHz base from a clean
-checkout: ``make gds-top views-top spef-top`` for the block, with the lane's
-views from ``make views-lane spef-lane``. The 850 MHz revision is not built
-yet.
+The views are built from a clean checkout, and none is committed.
+``make handoff`` builds both revisions, and ``make handoff-820`` or
+``make handoff-850`` builds one:
 
-==========  ==================================================================
-view        content
-==========  ==================================================================
-GDS         the block with the lanes merged in
-LEF         outline, signal pins, supply pins on M9, and the routing layers
-            it uses blocked
-Liberty     timing model of ``ibwt_top`` at each sign-off corner (the slow
-            corner for setup, the fast corner for hold)
-netlist     routed, scan-stitched Verilog of the top and the lane
-SPEF        parasitics of the top and the lane at each corner
-SDC         constraints of the functional and the scan shift mode
-==========  ==================================================================
+========  ========================  ===============  ========================
+revision  ``clk_core``              target           folder
+========  ========================  ===============  ========================
+base      820 MHz (1,219.5 ps)      ``handoff-820``  ``build/handoff/820/``
+ECO       850 MHz (1,176 ps)        ``handoff-850``  ``build/handoff/850/``
+========  ========================  ===============  ========================
 
-The lane netlist and parasitics come with the block, so flat timing can
-be run through the hierarchy.
+Each folder holds ``ibwt_top/`` for the block and ``ibwt_lane/`` for the lane.
+Both hold the views below, where ``NAME`` is the folder's name:
+
+=========  ===============================================  ============================
+view       files                                            clock period
+=========  ===============================================  ============================
+GDS        ``NAME.gds``                                     n/a
+LEF        ``NAME.lef``                                     n/a
+Liberty    ``NAME_slow.lib``, ``NAME_typical.lib``,         ``clk_core`` of the revision,
+           ``NAME_fast.lib``                                ``clk_reg`` 10 ns at the top
+netlist    ``NAME.v``                                       n/a
+SPEF       ``NAME_slow.spef``, ``NAME_typical.spef``,       n/a
+           ``NAME_fast.spef``
+SDC        ``NAME.func.sdc``                                ``clk_core`` of the revision,
+                                                            ``clk_reg`` 10 ns at the top
+SDC        ``NAME.shift.sdc``                               10 ns for both clocks
+=========  ===============================================  ============================
+
+The top's GDS has the lanes merged in. The LEF gives the outline, the signal
+pins and the supply pins (M9 at the top, M6 in the lane), with the routing
+layers that the level uses blocked. Each Liberty corner is written in a session
+of its own, from an SDC without ``set_driving_cell``, so that no corner takes
+another's clock-to-output. The slow corner serves setup and the fast corner
+hold. The netlist is the final routed, scan-stitched Verilog. The SDC files are
+the constraints as read at the revision's period. Both functional SDC files
+carry 36.6 ps of setup uncertainty on ``clk_core``, which at 850 MHz is 3.1% of
+the period rather than 3%. The lane's netlist, parasitics and Liberty come with
+the block, so flat timing can be run through the hierarchy.
 
 
 ECO to 850 MHz
 ==============
 
-The 850 MHz revision is the signed-off 820 MHz database changed by at most
-three ECO rounds. A round only resizes cells, swaps their Vt or adds buffers,
-within the limits in *Fluorite-IBWT design specification*, section "ECO to
-850 MHz", and each round is proved equivalent to the frozen RTL. The outline,
-pins, macro placement, power grid and clock tree do not change, so the LEF and
-the chip floorplan stay as they are. The integrator replaces the netlist, GDS,
-SPEF, Liberty and SDC with the 850 MHz set when the chip moves its clock plan.
-The cells changed in each round and the paths it fixed are recorded in
-``runs/``.
+The 850 MHz revision is the 820 MHz database changed by at most three ECO
+rounds. A round only resizes cells, swaps their Vt or adds buffers, within the
+limits in *Fluorite-IBWT design specification*, section "ECO to 850 MHz", and
+each round is proved equivalent to the frozen RTL. The outline, pins, macro
+placement, power grid and clock tree do not change, so the LEF and the chip
+floorplan stay as they are. When the chip moves its clock plan, the integrator
+replaces the netlist, GDS, SPEF, Liberty and SDC of ``build/handoff/820/`` with
+those of ``build/handoff/850/``, and takes every view from one folder. The
+cells changed in each round and the paths it fixed are recorded in ``runs/``.
+
+
+What was not run
+================
+
+Neither level is signed off. The lane's sign-off ends open on its mutant score,
+83.3% against 85% (R11), and the top's on its levels check, which waits for the
+lane (R12). Every other check that the two sign-offs apply passed. Beyond
+that, note the following:
+
+* No silicon has been made, and no figure here comes from silicon.
+* The memories have no layout. They are empty abstract cells in the GDS,
+  checked against their LEF only.
+* Memory timing and power rest on typical-only views and are estimates
+  (section "Memory timing").
+* Flat timing through the hierarchy is the project's own script
+  (``make flat-timing``), outside the sign-off. On R10 it gave +95.9 ps of
+  setup and +8.0 ps of hold slack over both modes and corners.
+* Shift timing rests on static timing of the shift mode alone. The scan shift
+  simulation has no delays and checks only the connection and order of the
+  chains.
+* No test patterns were generated and no fault coverage was measured.
+* IR drop is static only. No dynamic drop or electromigration analysis was
+  run.
+* No antenna check was run. The sign-off reports it as not applicable at both
+  levels (R11, R12), and the flow has none.
+* The runs record no ECO round and no sign-off of the 850 MHz revision yet.
+  Every measured figure in these notes belongs to the 820 MHz base unless it is
+  marked as the 850 MHz revision's.

@@ -369,9 +369,11 @@ Clocks and resets
 =================
 
 ``clk_core`` runs the streams, both levels' logic and all macros at 820 MHz
-(1,219.5 ps), and at 850 MHz (1,176 ps) after the ECO. ``clk_reg`` runs the
-register port at 100 MHz and is asynchronous to ``clk_core``. In scan shift both
-run at 100 MHz.
+(1,219.5 ps), and at 850 MHz (1,176 ps) after the ECO. The constraints read the
+core period from ``CLK_CORE_PERIOD``, a Tcl or environment variable that
+defaults to 1,219.5 ps, so the same SDC files serve both revisions. ``clk_reg``
+runs the register port at 100 MHz and is asynchronous to ``clk_core``. In scan
+shift both run at 100 MHz.
 
 The only crossings are in the register port. The request flop goes to
 ``clk_core`` and the core's acknowledge flop to ``clk_reg`` through
@@ -404,11 +406,11 @@ keeps all gates open during scan.
 The RTL holds only rising-edge flops with synchronous or no reset. Synthesis
 swaps them for scan flops, and the flow stitches eight chains at each level.
 Top chain ``k`` runs from ``scan_in[k]`` through the top's own segment ``k``, then
-through chain ``k`` of ``u_lane0``, ``u_lane1``, ``u_lane2`` and ``u_lane3`` in that
-order, to ``scan_out[k]``. That is the floorplan order, the north pair from west
-to east and then the south pair. The ``clk_reg`` flops head top chain 0 and are
-followed by a lockup latch, transparent while ``clk_reg`` is low, before the
-first ``clk_core`` flop. ``scan_out`` is tied to zero in RTL, and the chains exist only
+through chain ``k`` of ``u_lane2``, ``u_lane0``, ``u_lane1`` and ``u_lane3`` in that
+order, to ``scan_out[k]``. The west pair comes first, so every chain ends in
+``u_lane3``, next to the scan pins on the south edge. The ``clk_reg`` flops head
+top chain 0 and are followed by a lockup latch, transparent while ``clk_reg``
+is low, before the first ``clk_core`` flop. ``scan_out`` is tied to zero in RTL, and the chains exist only
 in the netlist.
 
 The test ports are not registered at the lane pins. A scan flop on ``scan_en``
@@ -420,33 +422,36 @@ Timing budgets
 ==============
 
 Setup is budgeted at the slow corner, SS, 0.63 V and 100 C with 5% OCV, and hold
-is checked at the fast corner as well. Setup uncertainty is 3% of the period
-(36.6 ps at 820 MHz, 35.3 ps at 850 MHz) and hold uncertainty 10 ps. We
-take 60 ps for a flop's clock to output and 25 ps for a flop's setup. The
-macros' read access is derated to 240 ps and their setup to 55 ps, and the 5%
-OCV then applies to the whole data path, so a read costs 252 ps. Clock skew
-between the macros and the flops is not counted and comes out of the slack.
+is checked at the fast corner as well. Setup uncertainty is 3% of the period,
+36.6 ps at 820 MHz, and hold uncertainty 10 ps. At 850 MHz the setup
+uncertainty stays at 36.6 ps, the limit locked for the base, which is 3.1% of
+1,176 ps where 3% would give 35.3 ps. ``constraints/clk_core_850.sdc`` sets it
+and is read after each level's functional constraints. We take 60 ps for a
+flop's clock to output and 25 ps for a flop's setup. The macros' read access is
+derated to 240 ps and their setup to 55 ps, and the 5% OCV then applies to the
+whole data path, so a read costs 252 ps. Clock skew between the macros and the
+flops is not counted and comes out of the slack.
 
 =====================================  ================  ================
 path and its parts (ps)                820 MHz           850 MHz
 =====================================  ================  ================
-period less uncertainty                1,183             1,141
+period less uncertainty                1,183             1,139
 hop cycle 1: 60 flop, 300 decode,      538               538
 arbitration and steering, 100 wire
 (x 1.05), 55 macro setup
-slack                                  645               603
+slack                                  645               601
 hop cycle 2: 252 read, 100 wire,       508               508
 120 mux (x 1.05), 25 flop setup
-slack                                  675               633
+slack                                  675               631
 count update: 252 read, 100 bypass,    570               570
 150 increment (x 1.05), 55 setup
-slack                                  613               571
+slack                                  613               569
 =====================================  ================  ================
 
 The count update is a single-cycle loop from the table's clock through the
 bypass mux and the incrementer back to the write-data pins. The hop's third
 cycle holds only a flop-to-flop update and has more room than the first two.
-Every loop keeps at least 570 ps of slack on paper at 850 MHz. The 100 ps of
+Every loop keeps at least 569 ps of slack on paper at 850 MHz. The 100 ps of
 wire assumes that each bank's pin edge lies within about 150 um (Manhattan) of
 the chaser, which the floorplan keeps, and the slack covers a longer route
 several times over.
@@ -505,6 +510,54 @@ middle of the bank rows. The farthest bank pin is then about 60 um across and
 All 292 lane pins sit on the south edge, an average of 0.65 um apart. ``u_lane2``
 and ``u_lane3`` are mirrored in the top, so their pins face north. The lane routes
 M1 to M6.
+
+Built lane
+----------
+
+The floorplan step applies the allowances above to the synthesized netlist,
+which gives 5,032 um2 of cells at the end, and sets a die of 181.494 x
+163.890 um around a core of 179.334 x 161.730 um (R4). The routed lane holds
+4,682 um2 of cells, and with the macros and taps it fills 44.8% of the core
+(R4).
+
+In the routed lane (``doc/images/ibwt_lane_route.png``, R4) most of the core
+south of the second bank row is empty. The macro rows set the core width and
+the 46% target sets the height, so the 74.5 um of rows below the banks are area
+that the target asked for rather than area that the logic needs. Every unit but
+the packer reads or writes a macro, and the timing-driven placer, at a target
+density of 62%, keeps that logic in the pin channels between the macros and in
+a strip just under the second bank row. Only the packer, with the output-word
+pin flops and the port buffers, goes down to the south pins. Counted in R4's
+routed database:
+
+=================================  ==============  ======
+region                             y (um)          cells
+=================================  ==============  ======
+among the macro rows               75.6 to 162.8   20,156
+strip under the second bank row    60 to 75.6      7,518
+middle of the south band           40 to 60        610
+cluster at the south pins          1.1 to 40       5,088
+=================================  ==============  ======
+
+The page-input pin flops stay with the loader between y 40 and 80 um, so their
+paths from the port buffers at the pins cross most of the south band. Every
+port path still meets in R11's sign-off timing, and none of them is the lane's
+worst. The worst port paths in the functional mode are:
+
+==========================================  ======  ======  ==========
+path                                        check   corner  slack (ps)
+==========================================  ======  ======  ==========
+``pg_data[117]`` to its pin flop            setup   SS      +271.6
+``ow_addr[1]`` pin flop to the port         setup   SS      +303.5
+last flop of chain 6 to ``scan_out[6]``     setup   SS      +236.1
+``pg_data[112]`` to its pin flop            hold    FF      +16.6
+``scan_in[5]`` to its first flop            hold    FF      +17.7
+``ow_data[70]`` pin flop to the port        hold    FF      +49.3
+==========================================  ======  ======  ==========
+
+The lane's worst paths are internal, with +168.9 ps of setup and +15.0 ps of
+hold slack (R11). In the shift mode the port paths keep the same hold slack and
+have more than 3.9 ns of setup slack (R11).
 
 Top outline
 -----------
@@ -587,11 +640,12 @@ total                             22.8       16.0
 
 The lanes draw most of the top grid's current. Each lane's total power (macros,
 cells and clock) is applied as a load at that lane's supply pins in the top's IR
-analysis. The load is a fixed 90 mW a lane, set in the top's sign-off
-configuration: the lane's own sign-off run measured 85.8 mW at 820 MHz, which
-scales to 88.9 mW at 850 MHz. The figure is fixed rather than read from the
-lane's run, because a top run without the lane's report would otherwise count
-the lanes as drawing nothing.
+analysis. The load is a fixed 90 mW a lane (``macro_mw.ibwt_lane`` in
+``signoff/ibwt_top.toml``). The lane's own sign-off measured 85.8 mW at 820 MHz
+(R11), which scales to 88.9 mW at 850 MHz, and the 850 MHz revision confirms the
+load with its own lane sign-off, which measured 88.0 mW (R15). The figure is
+fixed rather than read from the lane's run, because a top run without the
+lane's report would otherwise count the lanes as drawing nothing.
 
 The bumps sit on a 25 um lattice with 16 um pads, VDD and VSS alternating like
 a checkerboard. The top's M8 and M9 straps are 2.0 um wide and repeat every
@@ -603,27 +657,72 @@ chosen to fit a whole number of times between the two lane columns and a VDD
 and a VSS strap straddle the middle of every lane. In the first pass, with one
 strap per supply every 25 um on M8 and M9 and every 10.88 um on M7 at an
 arbitrary phase, the lanes dropped 6.35% in the top grid, three times the 2%
-share.
+share. The split is locked in each level's sign-off limits. With the grid as
+built, both levels keep within their shares:
+
+=====  ======  ===========================  =====
+level  share   worst static drop            run
+=====  ======  ===========================  =====
+lane   1%      0.50%                        R11
+top    2%      1.58% on VSS, 1.08% on VDD   R12
+=====  ======  ===========================  =====
 
 
 Sizes
 =====
 
-All cell figures are plan estimates until the first synthesis and placement.
-The measured figures are recorded in ``runs/``.
+The plan's cell figures were estimates made before synthesis. The table sets
+them beside what synthesis and the routed databases gave. Cells are standard
+cells without taps, end caps, fill and macros.
 
-=====  ======================================  ===========  ======  ==================
-level  cells                                   flops        macros  outline
-=====  ======================================  ===========  ======  ==================
-lane   26,000 (scatter queues about 8,000 at   about 4,500  21      190 x 148 um
-       depth 4), plus hold buffers
-top    14,000                                  about 2,000  8       L, 198,600 um2
-block  118,000 (4 lanes and the top)                        92
-=====  ======================================  ===========  ======  ==================
+=====  ==========  ===========  =======  ===========  ======  ======
+level  plan cells  synthesized  placed   plan flops    flops   macros
+=====  ==========  ===========  =======  ===========  ======  ======
+lane   26,000      26,455       33,372   about 4,500  5,752   21
+top    14,000      7,303        14,566   about 2,000  1,941   8
+block  118,000     113,123      148,054               24,949  92
+=====  ==========  ===========  =======  ===========  ======  ======
 
-The hold buffers come on top of the lane's 26,000 cells. At up to five on each
-of about 1,390 macro inputs they can reach 7,000 a lane, and the measured count
-is reported after routing.
+The synthesized counts are those of R11 and R12. The placed counts and the
+flops come from the routed databases of R4 and R10, which R11 and R12 judged.
+The block row counts four lanes and the top. The sign-off's own count over all
+levels, which leaves out buffers and tie cells, is 113,078 (R12). The outlines
+came out at a 181.494 x 163.890 um die for the lane (R4) and an L in a
+638.496 x 395.280 um box with a 255.420 x 177.930 um notch for the top (R10),
+against the plan's 190 x 148 um and 198,600 um2.
+
+The lane is 455 cells over the plan at the default queue depth of 4 (section
+"Sizing parameter"). The top synthesized to 7,333 cells at the trial synthesis
+(R1), to 7,321 at the RTL freeze (15fc58f) and to 7,303 since ``scan_in[0]`` is
+timed against ``clk_reg`` (R12). It is about half the plan's figure because the
+plan overestimated the top's logic, mainly the streamer and the register port,
+while its 1,941 flops are close to the planned 2,000, so no function is
+missing (R1).
+
+The flow adds the cells below between synthesis and the routed database,
+counted by instance name in the routed databases of R4 and R10. The scan swap
+and stitching add no cell in the lane, since the flops are swapped one for one
+and linked directly. Tap and end cells are not counted.
+
+=================================================  ======  ======
+cells                                              lane    top
+=================================================  ======  ======
+synthesized                                        26,455  7,303
+hold buffers                                       3,853   2,030
+buffers and inverters of timing and slew repair    2,234   4,683
+tie cells, one for each macro input tied low       343     0
+clock tree buffers                                 307     201
+port buffers                                       290     318
+scan lockup latch and buffers on the lanes' scan   0       33
+outputs
+logic remapped by repair, less the cells removed   -110    -2
+routed                                             33,372  14,566
+=================================================  ======  ======
+
+Four lanes and the top then hold 4 x 33,372 + 14,566 = 148,054 cells, about
+30,000 more than the plan's 118,000, which counted neither hold buffers nor
+repair. The lane's 3,853 hold buffers stay well under the 7,000 that five on
+each of about 1,390 macro inputs could have reached.
 
 Sizing parameter
 ----------------
@@ -649,3 +748,11 @@ stay as signed off. SLVT cells stay at or below 32% at every level before and
 after each round. The base closes with at most 17% SLVT, so three rounds of 5%
 swaps cannot break that limit. The other limits are the same for both
 revisions.
+
+The rounds are scripts under ``eco/``. Make applies them in order to copies of
+the routed 820 MHz databases, so the base is never touched, and each level of
+the 850 MHz revision is judged by its own sign-off configuration
+(``signoff/ibwt_lane-850.toml`` and ``signoff/ibwt_top-850.toml``). The revision
+reads the same SDC files with ``CLK_CORE_PERIOD`` set to 1176, and in the
+functional mode ``constraints/clk_core_850.sdc`` after them, which keeps the
+setup uncertainty at 36.6 ps (section "Timing budgets").
