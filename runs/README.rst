@@ -9,8 +9,16 @@ run that decided something is in this folder, named in the last column. R8 was
 built from an uncommitted working tree that held the M8/M9 change and the port
 buffer fix of e7473a9 but not its M7 phase, and was judged on IR drop and the
 electrical checks only. R9 was judged on IR drop, the electrical checks and
-slack, whose figures the row gives. Sign-off figures of whole runs are kept in
-``signoff.csv``, which ``make signoff SIGNOFF_FLAGS=--record`` renews.
+slack, whose figures the row gives. Rows marked 850 are at 850 MHz (1,176 ps) with the same 36.6 ps of setup
+uncertainty. R13 and R14 give the ECO rounds' own timing on extracted wires, first run
+from the working tree and repeated with the same figures by the clean run of
+13619c5.
+R15 and R16 were run from the working tree that became 94f06a6, before the
+bench's last change, and R16 failed its netlist run of ``test=shift`` on that
+older bench. R17 to R20 are the whole runs of ``make signoff`` on a clean clone
+of 13619c5 with an empty HOME. Sign-off figures of whole runs are kept in
+``signoff.csv``, which ``make signoff SIGNOFF_FLAGS=--record`` renews; R17 to R20
+wrote the present file.
 
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================
 run    level  commit    stage reached   WNS     TNS       hold    overflow   DRC    cell area um2   record
@@ -27,4 +35,12 @@ R9     top    e7473a9   GDS, partial    -12.6   -12.6     +2.2    0          n/a
 R10    top    9287ca6   GDS             +88.5   0         +8.0    0          0      1,812           ``second_pass.rst``
 R11    lane   61b59c0   sign-off        +168.9  0         +15.0   n/a        0      4,682           ``second_pass.rst``
 R12    top    61b59c0   sign-off        +113.2  0         +7.6    n/a        0      1,812           ``second_pass.rst``
+R13    lane   13619c5   ECO round 1     +118.2  0         +14.9   n/a        n/a    4,682           ``eco_850.rst``
+R14    top    13619c5   ECO round 1     +62.4   0         +8.0    n/a        n/a    1,812           ``eco_850.rst``
+R15    lane   (tree)    sign-off 850    +125.4  0         +15.0   n/a        0      4,682           ``eco_850.rst``
+R16    top    (tree)    sign-off 850    +71.4   0         +7.6    n/a        0      1,812           ``eco_850.rst``
+R17    lane   13619c5   sign-off        +168.9  0         +15.0   n/a        0      4,682           ``closure.rst``
+R18    top    13619c5   sign-off        +113.2  0         +7.6    n/a        0      1,812           ``closure.rst``
+R19    lane   13619c5   sign-off 850    +125.4  0         +15.0   n/a        0      4,682           ``closure.rst``
+R20    top    13619c5   sign-off 850    +71.4   0         +7.6    n/a        0      1,812           ``closure.rst``
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================

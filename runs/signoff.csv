@@ -12,6 +12,19 @@ ibwt_lane,setup_slack_ns,0.168898
 ibwt_lane,synth_cells,26455
 ibwt_lane,timed_endpoints,25356
 ibwt_lane,wire_length_um,250123
+ibwt_lane-850,bench_bytes_per_kcycle,3443
+ibwt_lane-850,cell_area_um2,4682
+ibwt_lane-850,core_area_um2,29003.7
+ibwt_lane-850,die_area_um2,29745.1
+ibwt_lane-850,excepted_endpoints,0
+ibwt_lane-850,exceptions,4
+ibwt_lane-850,hold_slack_ns,0.015029
+ibwt_lane-850,period_ns,1.176
+ibwt_lane-850,power_mw,88.0307
+ibwt_lane-850,setup_slack_ns,0.125398
+ibwt_lane-850,synth_cells,26455
+ibwt_lane-850,timed_endpoints,25356
+ibwt_lane-850,wire_length_um,250123
 ibwt_top,bench_bytes_per_kcycle,3443
 ibwt_top,cell_area_um2,1812.37
 ibwt_top,core_area_um2,141916
@@ -26,3 +39,17 @@ ibwt_top,setup_slack_ns,0.113213
 ibwt_top,synth_cells,7303
 ibwt_top,timed_endpoints,11450
 ibwt_top,wire_length_um,458449
+ibwt_top-850,bench_bytes_per_kcycle,3443
+ibwt_top-850,cell_area_um2,1812.37
+ibwt_top-850,core_area_um2,141916
+ibwt_top-850,die_area_um2,252385
+ibwt_top-850,excepted_endpoints,158
+ibwt_top-850,exceptions,12
+ibwt_top-850,hold_slack_ns,0.007634
+ibwt_top-850,max_delays_ns,2.3955
+ibwt_top-850,period_ns,1.176
+ibwt_top-850,power_mw,397.195
+ibwt_top-850,setup_slack_ns,0.071423
+ibwt_top-850,synth_cells,7303
+ibwt_top-850,timed_endpoints,11450
+ibwt_top-850,wire_length_um,458449
