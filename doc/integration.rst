@@ -155,7 +155,7 @@ views and are estimates. In the top's IR analysis each lane copy draws a fixed
 90 mW (macros, cells and clock) at its supply pins. The lane's own sign-off
 measured 85.8 mW at 820 MHz (R11), which scales to 88.9 mW at 850 MHz, and the
 850 MHz revision confirms the load with its own lane sign-off, which measured
-88.0 mW (R15). With each lane counted at 90 mW the top's sign-off gives
+88.0 mW (R19). With each lane counted at 90 mW the top's sign-off gives
 396.5 mW for the whole block at 820 MHz (R12). The block's total power for the
 chip's budget is the sum of the four lane figures and the top's, as recorded
 in ``runs/`` for each revision.
@@ -222,10 +222,13 @@ cells changed in each round and the paths it fixed are recorded in ``runs/``.
 What was not run
 ================
 
-Neither level is signed off. The lane's sign-off ends open on its mutant score,
-83.3% against 85% (R11), and the top's on its levels check, which waits for the
-lane (R12). Every other check that the two sign-offs apply passed. Beyond
-that, note the following:
+No level of either revision is signed off. The lane's sign-off ends open on
+its mutant score, 83.3% against 85% (R17 at 820 MHz, R19 at 850 MHz), and the
+top's on its levels check, which waits for the lane (R18, R20). At 850 MHz the
+sign-off's frozen check also stays open at both levels, because it stops on an
+ECO round that changed nothing, and the project's own ECO limits check stands
+in for it. Every other check that the four sign-offs apply passed. Beyond that,
+note the following:
 
 * No silicon has been made, and no figure here comes from silicon.
 * The memories have no layout. They are empty abstract cells in the GDS,
@@ -233,8 +236,9 @@ that, note the following:
 * Memory timing and power rest on typical-only views and are estimates
   (section "Memory timing").
 * Flat timing through the hierarchy is the project's own script
-  (``make flat-timing``), outside the sign-off. On R10 it gave +95.9 ps of
-  setup and +8.0 ps of hold slack over both modes and corners.
+  (``make flat-timing``, ``make flat-timing-850``), outside the sign-off. In
+  the clean rebuild of 13619c5 it gave +95.9 ps of setup at 820 MHz, +68.6 ps
+  at 850 MHz, and +8.0 ps of hold at both, over both modes and corners.
 * Shift timing rests on static timing of the shift mode alone. The scan shift
   simulation has no delays and checks only the connection and order of the
   chains.
@@ -243,6 +247,9 @@ that, note the following:
   run.
 * No antenna check was run. The sign-off reports it as not applicable at both
   levels (R11, R12), and the flow has none.
-* The runs record no ECO round and no sign-off of the 850 MHz revision yet.
-  Every measured figure in these notes belongs to the 820 MHz base unless it is
+* The ECO rounds found nothing to repair at 1,176 ps, so the 850 MHz
+  databases equal the 820 MHz ones and only their constraints differ
+  (``runs/eco_850.rst``). The repair steps of the rounds were run only on a
+  scratch copy of the lane at 1,000 ps.
+* Every measured figure in these notes belongs to the 820 MHz base unless it is
   marked as the 850 MHz revision's.

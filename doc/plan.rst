@@ -643,7 +643,7 @@ cells and clock) is applied as a load at that lane's supply pins in the top's IR
 analysis. The load is a fixed 90 mW a lane (``macro_mw.ibwt_lane`` in
 ``signoff/ibwt_top.toml``). The lane's own sign-off measured 85.8 mW at 820 MHz
 (R11), which scales to 88.9 mW at 850 MHz, and the 850 MHz revision confirms the
-load with its own lane sign-off, which measured 88.0 mW (R15). The figure is
+load with its own lane sign-off, which measured 88.0 mW (R19). The figure is
 fixed rather than read from the lane's run, because a top run without the
 lane's report would otherwise count the lanes as drawing nothing.
 
