@@ -16,7 +16,7 @@ if {$design eq "ibwt_top"} {
 }
 
 # Port delays count from the built tree's mean arrival, so the written file holds
-# plain numbers and needs no helper of the sign-off.
+# plain numbers and sources nothing from the sign-off.
 set ::clock_tree_built 1
 read_checked_sdc constraints/$design.$mode.sdc
 if {$mode eq "func" && [info exists ::env(FLOW_EXTRA_SDC)]} {
