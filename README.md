@@ -81,7 +81,8 @@ check in 70 minutes, and gave the figures above
 
 Release 1.0 is commit 13619c5, tagged `v1.0`, whose files gave every figure in
 the table above. It delivers both revisions, not signed off, with the open
-items listed under Status. Later commits add records and documents only.
+items listed under Status. Later commits add records, documents and a comment
+only.
 
 ## Layout of the repository
 
