@@ -193,9 +193,11 @@ $(eval $(call content_stamp,$(TOP_DIR)/stamps/cts.sum,$(TOP_DIR)/db/4_place.odb 
 $(TOP_DIR)/db/5_cts.odb: $(TOP_DIR)/stamps/cts.sum
 	$(call layout,$(top_env),flow/top/cts.tcl,$(TOP_DIR)/logs/5_cts.log)
 
-$(eval $(call content_stamp,$(TOP_DIR)/stamps/route.sum,$(TOP_DIR)/db/5_cts.odb $(TOP_SCRIPTS) flow/top/figures.tcl flow/top/route.tcl))
+# The route stage sources the router's own steps from a hook in tools/.
+TOP_ROUTE_HOOK := tools/top_route.tcl
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/route.sum,$(TOP_DIR)/db/5_cts.odb $(TOP_SCRIPTS) flow/top/figures.tcl flow/top/route.tcl $(TOP_ROUTE_HOOK)))
 $(TOP_DIR)/db/7_route.odb $(TOP_DIR)/db/final.def &: $(TOP_DIR)/stamps/route.sum
-	$(call layout,$(top_env),flow/top/route.tcl,$(TOP_DIR)/logs/7_route.log)
+	$(call layout,$(top_env) FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK),flow/top/route.tcl,$(TOP_DIR)/logs/7_route.log)
 
 # Top GDS
 # The lanes come from the lane's own GDS and the output buffers stay empty cells.

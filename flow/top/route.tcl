@@ -4,6 +4,18 @@ source [file dirname [info script]]/../lib/setup.tcl
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/figures.tcl
 
+# The router's own steps (repair on extracted wires, wiring check) come from a
+# hook, so that this script keeps to OpenROAD's commands.
+if {![info exists ::env(FLOW_ROUTE_HOOK)] || ![file readable $::env(FLOW_ROUTE_HOOK)]} {
+    fail_flow "FLOW_ROUTE_HOOK names no readable route hook"
+}
+source $::env(FLOW_ROUTE_HOOK)
+foreach hook {route_hook_repair_extracted route_hook_wiring_faults} {
+    if {[info procs $hook] eq ""} {
+        fail_flow "the route hook $::env(FLOW_ROUTE_HOOK) defines no $hook"
+    }
+}
+
 read_top_scene_views
 load_stage 5_cts
 set ::clock_tree_built 1
@@ -79,15 +91,14 @@ detailed_route -output_drc $report_dir/7_route.drc.rpt -verbose 1
 set rules $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules -for_timing
 report_top_stage 7_route_first
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules]
+route_hook_repair_extracted $setup_margin $hold_margin $rules
 
 # Fill
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
 check_supplies
-set wiring_faults [check_wiring]
+set wiring_faults [route_hook_wiring_faults]
 detailed_route -check_only -output_drc $report_dir/7_route.check.rpt
 set markers [count_markers $report_dir/7_route.check.rpt]
 save_stage 7_route
