@@ -16,9 +16,11 @@ from the working tree and repeated with the same figures by the clean run of
 R15 and R16 were run from the working tree that became 94f06a6, before the
 bench's last change, and R16 failed its netlist run of ``test=shift`` on that
 older bench. R17 to R20 are the whole runs of ``make signoff`` on a clean clone
-of 13619c5 with an empty HOME. Sign-off figures of whole runs are kept in
-``signoff.csv``, which ``make signoff SIGNOFF_FLAGS=--record`` renews; R17 to R20
-wrote the present file.
+of 13619c5 with an empty HOME (70 minutes), and R21 to R24 those on a clean
+clone of 7e60c09 (65 minutes), which rebuilt the same databases and gave the
+same figures. Sign-off figures of whole runs are kept in ``signoff.csv``, which
+``make signoff SIGNOFF_FLAGS=--record`` renews; R17 to R20 wrote the present
+file, and R21 to R24 wrote it again byte for byte.
 
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================
 run    level  commit    stage reached   WNS     TNS       hold    overflow   DRC    cell area um2   record
@@ -43,4 +45,8 @@ R17    lane   13619c5   sign-off        +168.9  0         +15.0   n/a        0  
 R18    top    13619c5   sign-off        +113.2  0         +7.6    n/a        0      1,812           ``closure.rst``
 R19    lane   13619c5   sign-off 850    +125.4  0         +15.0   n/a        0      4,682           ``closure.rst``
 R20    top    13619c5   sign-off 850    +71.4   0         +7.6    n/a        0      1,812           ``closure.rst``
+R21    lane   7e60c09   sign-off        +168.9  0         +15.0   n/a        0      4,682           ``closure.rst``
+R22    top    7e60c09   sign-off        +113.2  0         +7.6    n/a        0      1,812           ``closure.rst``
+R23    lane   7e60c09   sign-off 850    +125.4  0         +15.0   n/a        0      4,682           ``closure.rst``
+R24    top    7e60c09   sign-off 850    +71.4   0         +7.6    n/a        0      1,812           ``closure.rst``
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================

@@ -1,4 +1,4 @@
-Closure of the 820 MHz revision (R17 to R20)
+Closure of the 820 MHz revision (R17 to R24)
 ============================================
 
 The 820 MHz revision was open on one figure, the lane's mutant score of 83.3%
@@ -96,3 +96,133 @@ periods (worst setup +95.9 ps at 820 MHz and +68.6 ps at 850 MHz, worst hold
 +8.0 ps at both), the ECO limits of both rounds, the equivalence of both
 rounds with the RTL, the scan shift through every chain of both levels, the
 floorplan checks, the four-state reset check and the macro monitor.
+
+Sign-off analysis of the lane's survivors, route hook, release 1.1 (R21 to R24)
+-------------------------------------------------------------------------------
+
+The sign-off's mutant check replaces a survivor that its own analysis shows
+to change no output, or to change only a RAM's pins in the ways its help
+names ("set aside"), and counts one that stays undecided as a survivor. The
+logs of the lane's whole run R17 (``mutants/proofs/`` under the run's output)
+were read for each survivor: ``proofN.log`` is the equivalence proof and
+``spreadN.log`` the set-aside analysis.
+
+==  ===========================================  ==============================  ==============================  ===========
+#   mutant                                       proof                           set-aside analysis              verdict
+==  ===========================================  ==============================  ==============================  ===========
+3   chaser: bit 0 of ``pointer + 3`` stuck at 0  no output failed in 7 frames,   stopped at 15 s of CPU, no      undecided
+                                                 stopped at its 8-frame bound    verdict
+6   loader: count-table clear stuck at 1         differs in frame 3              the difference spreads          decided,
+                                                                                 (frame 3)                       survives
+12  page-buffer enable without ``scan_en``       differs in frame 3              the difference spreads          decided,
+                                                                                 (frame 266)                     survives
+17  bank 11 enable stuck at 1                    the RAM pins differ in frame 0  stopped at 15 s of CPU, no      undecided
+                                                                                 verdict
+26  ``slot_b_valid`` without its reset           no output failed in 7 frames,   stopped at 15 s of CPU, no      undecided
+                                                 stopped at its 8-frame bound    verdict
+94  control: count-table read enable without     no output failed in 7 frames;   the difference spreads          decided,
+    ``scan_en``                                  the search after it was         (frame 266)                     survives
+                                                 stopped with no verdict
+==  ===========================================  ==============================  ==============================  ===========
+
+The sign-off's help gives ``patience = N`` at the top of a configuration to
+multiply every tool's time-out on a large design. The lane's mutant check was
+run alone (``--only mutants``, an output folder of its own, eight jobs) from a
+scratch configuration, not committed, that held the lane's configuration and
+``patience = 40``. Every command line that the check wrote was byte for byte
+the one of the run without it: each set-aside analysis still runs under
+``prlimit --cpu=15`` and each proof under ``--cpu=20``, with the same frame
+bound. The logs ended as before, survivors 3, 17 and 26 again without a
+verdict, and the score was again 25 of 30, in 130 s against 120 s for the
+same check without patience. (A first try put ``patience`` in a file that
+included the lane's configuration; the second put it at the top of a copy of
+the configuration itself, which ``signoff validate`` accepted. Both wrote the
+same command lines as a run without it.) Since no patience changes what the
+analysis does, none is set in ``signoff/ibwt_lane.toml`` or ``signoff/ibwt_lane-850.toml``, and the lane's
+mutant rows in ``signoff/pending`` now start with ``tool:``. They say which
+survivors the analysis decided (6 and 12, and 94 of the control draw, which
+passes at 19 of 20), which it did not (3, 17, 26) and at what patience. One of
+the three set aside and its replacement caught would give 26 of 30, the bar.
+Survivors 6 and 12 stay the project's: the stuck clear acts only in the load
+phase, where it writes zeros again into count-table words that the same load
+has cleared, and the extra page-buffer reads fall inside a scan shift, after
+which the specification drops every page ("Scan shift"). No port test within
+the specification was found for them; the project's macro monitor catches
+both, and 17, on hand-mutated copies, but cannot count in the sign-off.
+
+Score before and after: the lane 83.3% (25 of 30) in both configurations,
+the control draw 95.0%; the top 93.3%. The mutant check's time and CI's
+time, each on a clean clone with an empty HOME, as the runs' logs give them:
+
+============================  ======================  ======================
+run                           lane mutants            ``make ci``
+============================  ======================  ======================
+CI of 139e3bd (release 1.0)   116 s                   9 min 34 s
+CI of 7e60c09                 147 s                   10 min 33 s
+============================  ======================  ======================
+
+The configuration of the check is the same in both runs, so the times differ
+by the run and not by the check. CI keeps its scope, bench, coverage and mutants at both
+levels, within its 20-minute aim.
+
+The router's own commands
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/top/route.tcl`` called two commands of the router's own, not
+OpenROAD's: the repair on extracted wires and the wiring check. They now live
+in ``tools/top_route.tcl``, a route hook that the stage sources through ``FLOW_ROUTE_HOOK`` (set by
+``flow/flow.mk`` for that stage and part of its content stamp); the route
+script fails when the variable names no readable file, or when the file
+lacks either procedure (both seen on a scratch build folder). No other layout
+script or ECO round uses a command of the router's own (every name in the
+router's own list was searched for outside ``tools/``). The stage was run
+again from the unchanged clock-tree database:
+
+==================  ====================================================================
+file                SHA-256 before and after the move
+==================  ====================================================================
+``final.def``       ``2f891751249698cf46ec5b6f4c0ce2710ebf46b0bdb3e42d9114a5b7045a890b``
+``final.v``         ``1d2e64a4395faed0bfac932c1babc0ddc2d23b60a900521ff1bf453e3f16dd77``
+==================  ====================================================================
+
+Whole runs from a clean clone, and their times
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of 7e60c09 (the
+route hook and the new pending rows) with an empty HOME and an empty build
+folder, from 06:48 to 07:54 (65 minutes), and ended ``make signoff: every step
+passed`` (exit 0). These are runs R21 (lane), R22 (top), R23 (lane-850) and
+R24 (top-850)::
+
+    SIGNOFF OPEN ibwt_lane (not signed off): 26 passed; open: mutants
+    SIGNOFF OPEN ibwt_top (not signed off): 27 passed; open: levels
+    SIGNOFF OPEN ibwt_lane-850 (not signed off): 26 passed; open: mutants, frozen
+    SIGNOFF OPEN ibwt_top-850 (not signed off): 27 passed; open: frozen, levels
+
+Every figure equals R17 to R20 to the last digit, and ``--record`` wrote
+``signoff.csv`` byte for byte as committed. The lane's final DEF, netlist and
+GDS, the top's final DEF and netlist and both 850 MHz DEFs have the SHA-256
+of the earlier builds. The lane's mutant folder holds the same six survivors
+with the same logs: the set-aside analyses of 3, 17 and 26 again stopped with
+no verdict. The project's own checks all passed with the figures of the
+earlier run (flat timing +95.9 ps and +68.6 ps setup, +8.0 ps hold).
+
+A whole run's time is a figure of the run and the machine, not an expected
+time. Three were measured:
+
+================================  ===========  ==================================
+run                               commit       time of ``make signoff``
+================================  ===========  ==================================
+R17 to R20                        13619c5      70 minutes
+clean clone of release 1.0 files  3b94d52      151 minutes, with the verdicts and
+                                               figures of R17 to R20
+R21 to R24                        7e60c09      65 minutes, on 15 cores
+================================  ===========  ==================================
+
+The second ran on a different machine from the first; R21 to R24 ran on a
+machine with 15 cores and 47 GB, the one on which the CI times above were measured.
+
+No level of either revision ends SIGNOFF PASS, so release 1.1 is not marked:
+the 820 MHz lane stays open on its mutant score, a tool item as above, and
+the top on its levels check through the lane. Release 1.0 stays the last
+release.
