@@ -63,9 +63,11 @@ runs passed except these, each listed in [signoff/pending](signoff/pending):
   the check unchanged at 40, so no patience is set and the item is listed as
   a tool item; one of the three set aside with its replacement caught would
   reach the bar ([runs/closure.rst](runs/closure.rst)). A monitor of the
-  lane's macro enables (`make macro-watch`) catches three survivors on
-  hand-mutated copies, but the sign-off's bench may not reach inside the
-  design, so the score stands.
+  lane's macro enables (`make macro-watch`) catches three survivors (6, 12
+  and 17) on hand-mutated copies and stands in for the undecided 17, but the
+  sign-off's bench may not reach inside the design, so the score stands. No
+  check of the project's stands in for the other two undecided survivors, 3
+  and 26.
 - Each top's `levels` check waits on its lane's open run.
 - At 850 MHz the sign-off's `frozen` check stops with "frozen.start is the final
   layout itself", because the ECO round found nothing to repair and wrote the
