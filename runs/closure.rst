@@ -159,6 +159,7 @@ run                           lane mutants            ``make ci``
 ============================  ======================  ======================
 CI of 139e3bd (release 1.0)   116 s                   9 min 34 s
 CI of 7e60c09                 147 s                   10 min 33 s
+CI of 1d2e6b4                 122 s                   9 min 10 s
 ============================  ======================  ======================
 
 The configuration of the check is the same in both runs, so the times differ
