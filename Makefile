@@ -8,6 +8,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include flow/checks.mk
 include eco/eco.mk
+include eco/eco_1000.mk
 include flow/handoff.mk
 include tools/flow.mk
 include tools/four_state.mk

@@ -97,6 +97,6 @@ $(addprefix flat-timing-850-,$(FLAT_RUNS)): flat-timing-850-%:
 # Design descriptions of the revision, written from the base ones
 .PHONY: designs-850 check-designs-850
 designs-850:
-	python3 scripts/design_850.py ibwt_lane ibwt_top
+	python3 scripts/design_revision.py --revision 850 ibwt_lane ibwt_top
 check-designs-850:
-	python3 scripts/design_850.py --check ibwt_lane ibwt_top
+	python3 scripts/design_revision.py --check --revision 850 ibwt_lane ibwt_top
