@@ -55,7 +55,7 @@ LANE_NAME := ibwt_lane
 TOP_LEVEL := top
 TOP_NAME := ibwt_top
 LANE1000_ROUNDS := round1 round2
-TOP1000_ROUNDS := round1
+TOP1000_ROUNDS := round1 round2
 $(eval $(call eco1000_round,LANE,round1,$(LANE_DIR)/db/final.odb))
 $(eval $(call eco1000_round,LANE,round2,$(LANE1000_DIR)/db/round1.odb))
 
@@ -84,6 +84,7 @@ $(LANE1000_DIR)/views/ibwt_lane_fast.lib: $(LANE1000_DIR)/db/final.odb flow/lane
 
 # Top rounds, against the lane's 1 GHz views
 $(eval $(call eco1000_round,TOP,round1,$(TOP_DIR)/db/7_route.odb,$(LANE1000_VIEWS)))
+$(eval $(call eco1000_round,TOP,round2,$(TOP1000_DIR)/db/round1.odb,$(LANE1000_VIEWS)))
 TOP1000_LAST := $(TOP1000_DIR)/db/$(lastword $(TOP1000_ROUNDS))
 $(TOP1000_DIR)/db/7_route.odb $(TOP1000_DIR)/db/final.def &: $(TOP1000_LAST).odb
 	cp $(TOP1000_LAST).def $(TOP1000_DIR)/db/final.def
@@ -137,3 +138,26 @@ designs-1000:
 	python3 scripts/design_revision.py --revision 1000 ibwt_lane ibwt_top
 check-designs-1000:
 	python3 scripts/design_revision.py --check --revision 1000 ibwt_lane ibwt_top
+
+# Sign-off of the 1 GHz revision
+.PHONY: signoff-lane-1000 signoff-top-1000
+signoff-lane-1000: $(LANE1000_DIR)/final.gds
+	signoff run signoff/ibwt_lane-1000.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ibwt_lane-1000.full
+signoff-top-1000: $(TOP1000_DIR)/final.gds $(TOP1000_DIR)/db/final.def $(LANE1000_VIEWS)
+	signoff run signoff/ibwt_top-1000.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ibwt_top-1000.full
+
+# Parasitics and flat timing of the 1 GHz revision
+.PHONY: spef-lane-1000 spef-top-1000 flat-timing-1000
+spef-lane-1000: $(LANE1000_DIR)/db/final.odb
+	$(call layout,$(lane1000_env),flow/lane/spef.tcl,$(LANE1000_DIR)/logs/spef.log)
+spef-top-1000: $(TOP1000_DIR)/db/7_route.odb
+	$(call layout,$(top1000_env),flow/top/spef.tcl,$(TOP1000_DIR)/logs/spef.log)
+
+FLAT1000_DIR := $(CHECKS_DIR)/flat_timing_1000
+flat1000_env = $(top1000_env) FLOW_CHECK_DIR=$(FLAT1000_DIR) FLOW_LANE_BUILD=$(LANE1000_DIR) \
+  FLOW_EXTRA_SDC=$(ECO1000_SDC) FLOW_MODE=$(word 1,$(subst _, ,$(1))) FLOW_CORNER=$(word 2,$(subst _, ,$(1)))
+flat-timing-1000: $(addprefix flat-timing-1000-,$(FLAT_RUNS))
+$(addprefix flat-timing-1000-,$(FLAT_RUNS)): flat-timing-1000-%:
+	@rm -f $(FLAT1000_DIR)/$*.log
+	$(call layout,$(call flat1000_env,$*),flow/top/flat_timing.tcl,$(FLAT1000_DIR)/$*.log)
+	@grep -q '^FLAT TIMING PASS' $(FLAT1000_DIR)/$*.log || { echo "flat-timing-1000-$*: no pass line in $(FLAT1000_DIR)/$*.log"; exit 1; }

@@ -8,9 +8,10 @@
 # SLVT one. It inserts no buffer for setup. The repair aims at 20 ps of setup
 # slack, since routing the changed nets again took 6 ps off the repair's own
 # figure in a first try at 10 ps. Hold is repaired to 10 ps, below the 14.9 ps
-# worst hold slack of the start, so that only the endpoints that a faster cell
-# took below it get buffers: the base's 20 ps margin, tried first, put 1,244
-# hold buffers on endpoints that the start already held above 14.9 ps.
+# worst hold slack of the start, and only if a faster cell took an endpoint
+# below that: the base's 20 ps margin, tried first, put 1,244 hold buffers on
+# endpoints that the start already held above 14.9 ps, and the repair pads
+# endpoints that meet hold narrowly whenever it runs.
 
 source [file dirname [info script]]/../flow/lib/setup.tcl
 source [file dirname [info script]]/../flow/lane/setup.tcl
@@ -25,7 +26,7 @@ set repair {
     set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
     repair_timing -setup -setup_margin 20 -sequence vt_swap,sizeup \
         -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -skip_buffering
-    repair_timing -hold -hold_margin 10
+    eco_repair_hold_if_needed 10
 }
 set changed [eco_round_apply $repair $fill_cells]
 eco_round_extract

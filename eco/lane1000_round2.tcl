@@ -6,7 +6,7 @@
 # grow in place: a larger cell would have had to move. An SLVT cell has the
 # footprint of its LVT twin, so this round swaps the cells of those paths to
 # SLVT, and nothing else: no sizing and no buffers for setup. Hold is repaired
-# to the same 10 ps as in round 1 where a swap takes it below.
+# to the same 10 ps as in round 1, and only if a swap takes an endpoint below.
 
 source [file dirname [info script]]/../flow/lib/setup.tcl
 source [file dirname [info script]]/../flow/lane/setup.tcl
@@ -20,7 +20,7 @@ set needs [eco_needs [eco_round_report before]]
 set repair {
     repair_timing -setup -setup_margin 20 -sequence vt_swap \
         -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -skip_buffering
-    repair_timing -hold -hold_margin 10
+    eco_repair_hold_if_needed 10
 }
 set changed [eco_round_apply $repair $fill_cells]
 eco_round_extract

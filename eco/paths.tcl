@@ -172,10 +172,16 @@ proc write_path_structure {file path_end index} {
 proc write_worst_paths {path check scene_option count} {
     set delay [expr {$check eq "setup" ? "max" : "min"}]
     set file [open $path w]
+    # Each path group gives its own worst paths: the worst of them all are kept
     set ends [find_timing_paths -path_delay $delay {*}$scene_option -group_path_count $count \
         -endpoint_path_count 1 -sort_by_slack]
-    set index 0
+    set ranked {}
     foreach path_end $ends {
+        lappend ranked [list [get_property $path_end slack] $path_end]
+    }
+    set index 0
+    foreach item [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {
+        set path_end [lindex $item 1]
         incr index
         write_path_structure $file $path_end $index
     }

@@ -247,3 +247,80 @@ proc eco_round_save {stage netlist_cells} {
     save_stage $stage
     write_verilog -remove_cells [concat $netlist_cells $::eco_slvt_fill] $::db_dir/$stage.v
 }
+
+# Vt swaps along the failing paths
+# Every combinational cell on the worst path to each endpoint under the slack
+# aim, at the slow corner of the functional mode, goes to its twin of the
+# given Vt (L or SL), which has the same footprint, where it is slower now.
+# Registers and clock tree cells are left alone. The paths are read again
+# after each sweep, since a faster path can uncover the next one, up to
+# max_sweeps times. Returns the count of cells swapped.
+proc eco_swap_vt_on_paths {vt aim max_sweeps} {
+    set order {R 0 L 1 SL 2}
+    set rank [dict get $order $vt]
+    set swapped 0
+    for {set sweep 1} {$sweep <= $max_sweeps} {incr sweep} {
+        set ends [find_timing_paths -path_delay max -scenes func_slow -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max $aim -sort_by_slack]
+        set cells [dict create]
+        foreach path_end $ends {
+            foreach point [get_property $path_end points] {
+                set pin [get_property $point pin]
+                if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+                    continue
+                }
+                dict set cells [get_full_name [$pin instance]] 1
+            }
+        }
+        set count 0
+        foreach name [dict keys $cells] {
+            set inst [[ord::get_db_block] findInst $name]
+            set master [$inst getMaster]
+            if {[$master isSequential] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} {
+                continue
+            }
+            set on_clock 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                    set on_clock 1
+                }
+            }
+            if {$on_clock} {
+                continue
+            }
+            if {![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} [$master getName] -> base now]} {
+                continue
+            }
+            if {![dict exists $order $now] || [dict get $order $now] >= $rank} {
+                continue
+            }
+            set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_$vt]
+            if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} {
+                continue
+            }
+            replace_cell [get_cells $name] [get_lib_cells */[$twin getName]]
+            incr count
+        }
+        set worst [worst_slack -max -scene func_slow]
+        puts "$::round Vt sweep $sweep: [llength $ends] endpoints under $aim ps, $count cells to $vt, worst slack [format %.1f $worst] ps"
+        incr swapped $count
+        if {$count == 0 || $worst >= $aim} {
+            break
+        }
+    }
+    return $swapped
+}
+
+# Hold repair only where the round has taken an endpoint below the margin, at
+# the fast corner of either mode: the repair would otherwise also pad
+# endpoints that already meet hold.
+proc eco_repair_hold_if_needed {margin} {
+    set worst [expr {min([worst_slack -min -scene func_fast], [worst_slack -min -scene shift_fast])}]
+    if {$worst >= $margin} {
+        puts "$::round: worst hold slack [format %.1f $worst] ps, at or above $margin ps: no hold repair"
+        return
+    }
+    puts "$::round: worst hold slack [format %.1f $worst] ps, under $margin ps: hold repair"
+    repair_timing -hold -hold_margin $margin
+}
