@@ -112,5 +112,8 @@ else:
     print("No lane layout: the lanes stay abstracts")
 
 layout.cleanup()
-layout.write(args.out)
+# No time stamps, so that the same database always streams to the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(args.out, save_options)
 print("Wrote %s" % args.out)
