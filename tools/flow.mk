@@ -41,3 +41,16 @@ equiv-eco-lane: $(LANE850_DIR)/db/final.odb tools/equiv.sh tools/equiv_lane.yaml
 equiv-eco-top: $(TOP850_DIR)/db/7_route.odb tools/equiv.sh tools/equiv_top.yaml
 	tools/equiv.sh ibwt_top $(TOP850_DIR)/equiv $(TOP850_DIR)/db/final.v tools/equiv_top.yaml \
 	  "$(TOP_RTL)" "$(SLOW_LIBS)" $(THREADS) $(TOP_DIR)/synth/stages ibwt_lane
+
+# Equivalence of each 1 GHz round's netlist with the frozen RTL, with the SLVT
+# cells' Liberty beside the others
+.PHONY: equiv-eco-1000 equiv-eco-1000-lane equiv-eco-1000-top
+equiv-eco-1000: equiv-eco-1000-lane equiv-eco-1000-top
+equiv-eco-1000-lane: $(LANE1000_DIR)/db/final.odb tools/equiv.sh tools/equiv_lane.yaml
+	for round in $(LANE1000_ROUNDS); do \
+	  tools/equiv.sh ibwt_lane $(LANE1000_DIR)/equiv_$$round $(LANE1000_DIR)/db/$$round.v tools/equiv_lane.yaml \
+	    "$(LANE_RTL)" "$(ECO1000_SLOW_LIBS)" $(THREADS) $(LANE_DIR)/synth/stages || exit 1; done
+equiv-eco-1000-top: $(TOP1000_DIR)/db/7_route.odb tools/equiv.sh tools/equiv_top.yaml
+	for round in $(TOP1000_ROUNDS); do \
+	  tools/equiv.sh ibwt_top $(TOP1000_DIR)/equiv_$$round $(TOP1000_DIR)/db/$$round.v tools/equiv_top.yaml \
+	    "$(TOP_RTL)" "$(ECO1000_SLOW_LIBS)" $(THREADS) $(TOP_DIR)/synth/stages ibwt_lane || exit 1; done
