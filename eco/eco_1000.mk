@@ -161,3 +161,24 @@ $(addprefix flat-timing-1000-,$(FLAT_RUNS)): flat-timing-1000-%:
 	@rm -f $(FLAT1000_DIR)/$*.log
 	$(call layout,$(call flat1000_env,$*),flow/top/flat_timing.tcl,$(FLAT1000_DIR)/$*.log)
 	@grep -q '^FLAT TIMING PASS' $(FLAT1000_DIR)/$*.log || { echo "flat-timing-1000-$*: no pass line in $(FLAT1000_DIR)/$*.log"; exit 1; }
+
+# Flat timing by path class at 1,000 ps before the first round and after each
+# round, one level's round at a time: the lane's rounds with the routed 820 MHz
+# top, then the top's rounds with the lane's last round.
+FLATCLASS1000_DIR := $(CHECKS_DIR)/flat_classes_1000
+# state: label, lane round, top round
+FLAT1000_STATES := unchanged:base:base $(foreach r,$(LANE1000_ROUNDS),lane_$(r):$(r):base) \
+  $(foreach r,$(TOP1000_ROUNDS),top_$(r):$(lastword $(LANE1000_ROUNDS)):$(r))
+flat_lane_files = $(if $(filter base,$(1)),FLAT_LANE_NETLIST=$(LANE_DIR)/db/final.v FLAT_LANE_SPEF=$(LANE_DIR)/views/ibwt_lane_slow.spef,FLAT_LANE_NETLIST=$(LANE1000_DIR)/db/$(1).v FLAT_LANE_SPEF=$(LANE1000_DIR)/db/$(1).spef)
+flat_top_files = $(if $(filter base,$(1)),FLAT_TOP_NETLIST=$(TOP_DIR)/db/final.v FLAT_TOP_SPEF=$(TOP_DIR)/views/ibwt_top_slow.spef,FLAT_TOP_NETLIST=$(TOP1000_DIR)/db/$(1).v FLAT_TOP_SPEF=$(TOP1000_DIR)/db/$(1).spef)
+# $(1) label, $(2) lane round, $(3) top round, $(4) mode_corner
+define flat_class_run
+flat-classes-1000-$(1)-$(4): $(LANE1000_DIR)/db/final.odb $(TOP1000_DIR)/db/7_route.odb
+	$$(call layout,$$(top1000_env) FLOW_CHECK_DIR=$$(FLATCLASS1000_DIR) FLAT_LABEL=$(1) $$(call flat_lane_files,$(2)) \
+	  $$(call flat_top_files,$(3)) FLOW_MODE=$$(word 1,$$(subst _, ,$(4))) FLOW_CORNER=$$(word 2,$$(subst _, ,$(4))),eco/flat_classes.tcl,$$(FLATCLASS1000_DIR)/$(1).$(4).log)
+FLAT_CLASS_TARGETS += flat-classes-1000-$(1)-$(4)
+endef
+$(foreach state,$(FLAT1000_STATES),$(foreach run,$(FLAT_RUNS),$(eval $(call flat_class_run,$(word 1,$(subst :, ,$(state))),$(word 2,$(subst :, ,$(state))),$(word 3,$(subst :, ,$(state))),$(run)))))
+.PHONY: flat-classes-1000 $(FLAT_CLASS_TARGETS)
+flat-classes-1000: $(FLAT_CLASS_TARGETS)
+	@for file in $(FLATCLASS1000_DIR)/*.txt; do echo "$$(basename $$file .txt): $$(tail -1 $$file)"; done

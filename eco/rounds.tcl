@@ -246,6 +246,8 @@ proc eco_round_report {label} {
 proc eco_round_save {stage netlist_cells} {
     save_stage $stage
     write_verilog -remove_cells [concat $netlist_cells $::eco_slvt_fill] $::db_dir/$stage.v
+    # The round's parasitics, for flat timing of any pair of rounds
+    write_spef $::db_dir/$stage.spef
 }
 
 # Vt swaps along the failing paths
