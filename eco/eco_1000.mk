@@ -182,3 +182,16 @@ $(foreach state,$(FLAT1000_STATES),$(foreach run,$(FLAT_RUNS),$(eval $(call flat
 .PHONY: flat-classes-1000 $(FLAT_CLASS_TARGETS)
 flat-classes-1000: $(FLAT_CLASS_TARGETS)
 	@for file in $(FLATCLASS1000_DIR)/*.txt; do echo "$$(basename $$file .txt): $$(tail -1 $$file)"; done
+
+# Pictures of the final layouts with the changed cells of every round marked
+# (red, SLVT yellow), drawn with the Python that has the layout viewer's module
+PYTHON_EXE ?= python3
+.PHONY: picture-lane-1000 picture-top-1000
+picture-lane-1000: $(LANE1000_DIR)/db/final.odb scripts/eco_picture.py
+	cat $(addprefix $(LANE1000_DIR)/reports/,$(addsuffix .changed.txt,$(LANE1000_ROUNDS))) > $(LANE1000_DIR)/reports/revision.changed.txt
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(LANE1000_DIR)/db/final.def --changed $(LANE1000_DIR)/reports/revision.changed.txt \
+	  $(addprefix --lef ,$(CELL_LEFS) $(SLVT_LEF) $(MACRO_LEFS)) --mark 1.2 --out $(LANE1000_DIR)/ibwt_lane_eco.png
+picture-top-1000: $(TOP1000_DIR)/db/final.def scripts/eco_picture.py
+	cat $(addprefix $(TOP1000_DIR)/reports/,$(addsuffix .changed.txt,$(TOP1000_ROUNDS))) > $(TOP1000_DIR)/reports/revision.changed.txt
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(TOP1000_DIR)/db/final.def --changed $(TOP1000_DIR)/reports/revision.changed.txt \
+	  $(addprefix --lef ,$(CELL_LEFS) $(SLVT_LEF) $(MACRO_LEFS) $(LANE1000_DIR)/views/ibwt_lane.lef) --mark 3 --out $(TOP1000_DIR)/ibwt_top_eco.png
