@@ -1,19 +1,20 @@
-# Top, 1 GHz ECO round 1: Vt swaps and sizing on the failing paths
+# Top, 1 GHz ECO round 1: LVT on the failing paths
 #
 # Read at 1,000 ps against the lane's 1 GHz views (runs/eco_1000.rst), the
-# top fails on two kinds of path. The core reset register's paths to the lane
-# enables in the register block (down to -100.8 ps) run through RVT cells: a
-# chain of twelve RVT hold buffers in front of each enable, which has 124 ps
-# or more of hold slack at the fast corner, and the reset's fanout tree. The
-# input port paths into the distributor (in_tvalid to in_tready, -36.6 ps, and
-# the beat data registers) are LVT already, but for two RVT hold buffers at
-# their ends. This round swaps to LVT every RVT cell on the paths under the
-# 20 ps aim, at its own footprint, so that no cell moves; what it leaves short
-# (paths that are LVT already) is for round 2. The repair's own sizing was
-# tried first and stopped after 13 cells, its cost model weighing the gains
-# against area. No buffer is inserted for setup. Hold is repaired to 5 ps, below
-# the 8.0 ps worst hold slack of the start (the register port input
-# reg_addr[5]), and only if a swap took an endpoint below that.
+# top fails on three kinds of path. The core reset register's paths to the
+# lane enables in the register block (down to -100.8 ps) run through RVT
+# cells: the reset's fanout tree and a chain of twelve RVT hold buffers in
+# front of each enable, which has 124 ps or more of hold slack at the fast
+# corner. The increment chains of the two 32-bit event counters (down to
+# -75.7 ps) and the input port paths into the distributor (in_tvalid to
+# in_tready, -36.6 ps) are LVT already, but for one or two RVT cells each.
+# This round swaps to LVT every RVT cell on the paths under the 20 ps aim, at
+# its own footprint, so that no cell moves; the paths that are LVT already
+# are left for round 2, which takes SLVT. The repair's own sizing was tried
+# first and stopped after 13 cells, its cost model weighing the gains against
+# area. No buffer is inserted for setup. Hold is repaired to 5 ps, below the
+# 8.0 ps worst hold slack of the start (the register port input reg_addr[5]),
+# and only if a swap took an endpoint below that.
 
 source [file dirname [info script]]/../flow/lib/setup.tcl
 source [file dirname [info script]]/../flow/top/setup.tcl
