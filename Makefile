@@ -56,43 +56,58 @@ vt-share: $(LANE_DIR)/db/4_place.odb $(TOP_DIR)/db/4_place.odb
 # Continuous integration: function at both levels, the lane and top flows
 # through placement with their floorplan checks, equivalence of the placed lane,
 # the early sign-off of both levels, the four-state reset check, the scan
-# shift through the routed lane, the 850 MHz design descriptions and the lane
-# macro monitor
-ci: test-model check-designs-850 function-lane function-top place-lane check-floorplan-lane equiv-lane \
+# shift through the routed lane, the design descriptions of the faster
+# revisions and the lane macro monitor
+ci: test-model check-designs-850 check-designs-1000 function-lane function-top place-lane check-floorplan-lane equiv-lane \
     early-lane place-top check-floorplan-top early-top vt-share four-state scan-shift-lane macro-watch
 
-# Whole sign-off of both revisions from a clean checkout
-# The 820 MHz levels are built to GDS first. The base's sign-off runs and the
-# 850 MHz revision (ECO rounds, views and its sign-off runs) then go side by
-# side, and the project's own checks follow. The steps run on after a failure,
-# so that one call reports every miss, and the target fails at the end if any
-# step failed.
+# Whole sign-off of the three revisions from a clean checkout
+# The 820 MHz levels are built to GDS first. The base's sign-off runs, the
+# 850 MHz revision and the 1 GHz revision (ECO rounds, views and their sign-off
+# runs) then go side by side, and the project's own checks follow. The steps
+# run on after a failure, so that one call reports every miss, and the target
+# fails at the end if any step failed.
 SIGNOFF_BUILD_STEPS := gds-lane views-lane gds-top views-top
 SIGNOFF_BASE_STEPS := signoff-lane signoff-top
 SIGNOFF_850_STEPS := eco-lane gds-lane-850 views-lane-850 eco-top gds-top-850 views-top-850 \
   signoff-lane-850 signoff-top-850
+SIGNOFF_1000_STEPS := eco-1000-lane gds-lane-1000 views-lane-1000 signoff-lane-1000 eco-1000-top gds-top-1000 \
+  views-top-1000 signoff-top-1000
 SIGNOFF_CHECK_STEPS := check-power-sources-top spef-lane spef-top spef-lane-850 spef-top-850 \
-  flat-timing flat-timing-850 check-eco equiv-eco check-designs-850 scan-shift check-floorplan four-state \
+  spef-lane-1000 spef-top-1000 flat-timing flat-timing-850 flat-timing-1000 check-eco equiv-eco equiv-eco-1000 \
+  check-designs-850 check-designs-1000 analyse-1000 flat-classes-1000 scan-shift check-floorplan four-state \
   macro-watch
 SIGNOFF_STREAM_LOG := $(SIGNOFF_DIR)/revision_850.log
-# Once built, the 820 MHz databases are taken as they are, so that the two
+SIGNOFF_STREAM_1000_LOG := $(SIGNOFF_DIR)/revision_1000.log
+# Once built, the 820 MHz databases are taken as they are, so that the three
 # streams never check the same stages at once.
 SIGNOFF_BUILT := $(addprefix -o ,$(LANE_DIR)/db/final.odb $(TOP_DIR)/db/7_route.odb $(TOP_DIR)/db/final.def)
+# $(1) revision, $(2) steps, $(3) log: a stream that runs its steps one after
+# another in the background and ends its log with the steps that failed
+define signoff_stream
+( revision_failed=""; for step in $(2); do \
+	  $(MAKE) --no-print-directory $(SIGNOFF_BUILT) $$step || revision_failed="$$revision_failed $$step"; done; \
+	  echo "$(1) steps failed:$$revision_failed" ) > $(3) 2>&1
+endef
+# $(1) revision, $(3) log: its verdicts, and the failed steps that it names
+define signoff_stream_end
+grep -E '^(SIGNOFF|PASS|FAIL|OPEN)|^$(1) steps' $(2); \
+	test -n "$$(grep '^$(1) steps failed' $(2))" || failed="$$failed revision-$(1)"; \
+	failed="$$failed$$(sed -n 's/^$(1) steps failed://p' $(2))"
+endef
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@failed=""; for step in $(SIGNOFF_BUILD_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
-	( revision_failed=""; for step in $(SIGNOFF_850_STEPS); do \
-	  $(MAKE) --no-print-directory $(SIGNOFF_BUILT) $$step || revision_failed="$$revision_failed $$step"; done; \
-	  echo "850 MHz steps failed:$$revision_failed" ) > $(SIGNOFF_STREAM_LOG) 2>&1 & stream=$$!; \
+	$(call signoff_stream,850,$(SIGNOFF_850_STEPS),$(SIGNOFF_STREAM_LOG)) & stream_850=$$!; \
+	$(call signoff_stream,1000,$(SIGNOFF_1000_STEPS),$(SIGNOFF_STREAM_1000_LOG)) & stream_1000=$$!; \
 	for step in $(SIGNOFF_BASE_STEPS); do \
 	  $(MAKE) --no-print-directory $(SIGNOFF_BUILT) $$step || failed="$$failed $$step"; done; \
-	wait $$stream || failed="$$failed revision-850"; \
-	grep -E '^(SIGNOFF|PASS|FAIL|OPEN)|^850 MHz' $(SIGNOFF_STREAM_LOG); \
-	streamed=$$(sed -n 's/^850 MHz steps failed://p' $(SIGNOFF_STREAM_LOG)); \
-	test -n "$$(grep '^850 MHz steps failed' $(SIGNOFF_STREAM_LOG))" || failed="$$failed revision-850"; \
-	failed="$$failed$$streamed"; \
+	wait $$stream_850 || failed="$$failed revision-850"; \
+	wait $$stream_1000 || failed="$$failed revision-1000"; \
+	$(call signoff_stream_end,850,$(SIGNOFF_STREAM_LOG)); \
+	$(call signoff_stream_end,1000,$(SIGNOFF_STREAM_1000_LOG)); \
 	for step in $(SIGNOFF_CHECK_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

@@ -62,8 +62,9 @@ views-top-850: $(TOP850_VIEWS)
 # The round's database is compared with its start: changed instances, added
 # area, SLVT share, and macros, pins, outline, grid and clock tree unchanged.
 ECO_LEFS := $(LAYOUT_LEFS) $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+# check-eco covers the 1 GHz revision too (eco/eco_1000.mk).
 .PHONY: check-eco check-eco-lane check-eco-top
-check-eco: check-eco-lane check-eco-top
+check-eco: check-eco-lane check-eco-top check-eco-1000
 check-eco-lane: $(LANE850_DIR)/db/final.odb
 	python3 scripts/eco_check.py --start $(LANE_DIR)/db/final.def --round $(LANE850_DIR)/db/final.def \
 	  $(addprefix --lef ,$(ECO_LEFS)) --report $(LANE850_DIR)/reports/round1.limits.txt

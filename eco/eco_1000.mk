@@ -195,3 +195,18 @@ picture-top-1000: $(TOP1000_DIR)/db/final.def scripts/eco_picture.py
 	cat $(addprefix $(TOP1000_DIR)/reports/,$(addsuffix .changed.txt,$(TOP1000_ROUNDS))) > $(TOP1000_DIR)/reports/revision.changed.txt
 	$(PYTHON_EXE) scripts/eco_picture.py --def $(TOP1000_DIR)/db/final.def --changed $(TOP1000_DIR)/reports/revision.changed.txt \
 	  $(addprefix --lef ,$(CELL_LEFS) $(SLVT_LEF) $(MACRO_LEFS) $(LANE1000_DIR)/views/ibwt_lane.lef) --mark 3 --out $(TOP1000_DIR)/ibwt_top_eco.png
+
+# The worst paths read at 1,000 ps before the rounds, on the unchanged and on
+# the final database of each level
+LANE1000_EXCERPT_ENDS := u_front.u_scatter.g_queue[12].u_queue.count[2]$$_SDFF_PP0_/D u_bank_3.u_macro/addr_in[5]
+TOP1000_EXCERPT_ENDS := u_regs.lane_en[0]$$_SDFFE_PP1P_/D u_regs.u_pages_out.value[31]$$_SDFFE_PP0P_/D u_dist.in_tready$$_SDFFE_PP0P_/D
+.PHONY: excerpts-1000
+excerpts-1000: $(LANE1000_DIR)/db/final.odb $(TOP1000_DIR)/db/7_route.odb
+	$(call layout,$(lane1000_env) ECO_START=$(LANE_DIR)/db/final.odb ECO_EXCERPT=$(LANE1000_DIR)/reports/excerpt.before.txt \
+	  ECO_ENDPOINTS='$(LANE1000_EXCERPT_ENDS)',eco/excerpts.tcl,$(LANE1000_DIR)/logs/excerpt_before.log)
+	$(call layout,$(lane1000_env) ECO_START=$(LANE1000_DIR)/db/final.odb ECO_EXCERPT=$(LANE1000_DIR)/reports/excerpt.after.txt \
+	  ECO_ENDPOINTS='$(LANE1000_EXCERPT_ENDS)',eco/excerpts.tcl,$(LANE1000_DIR)/logs/excerpt_after.log)
+	$(call layout,$(top1000_env) ECO_START=$(TOP_DIR)/db/7_route.odb ECO_EXCERPT=$(TOP1000_DIR)/reports/excerpt.before.txt \
+	  ECO_ENDPOINTS='$(TOP1000_EXCERPT_ENDS)',eco/excerpts.tcl,$(TOP1000_DIR)/logs/excerpt_before.log)
+	$(call layout,$(top1000_env) ECO_START=$(TOP1000_DIR)/db/7_route.odb ECO_EXCERPT=$(TOP1000_DIR)/reports/excerpt.after.txt \
+	  ECO_ENDPOINTS='$(TOP1000_EXCERPT_ENDS)',eco/excerpts.tcl,$(TOP1000_DIR)/logs/excerpt_after.log)

@@ -1,4 +1,4 @@
-# Hand-off views of both revisions
+# Hand-off views of the three revisions
 # Each revision's folder holds, for the lane and the top: GDS, LEF, Liberty of
 # each corner, the final netlist, SPEF of each corner and the SDC of each mode.
 
@@ -24,8 +24,8 @@ define handoff_level
 	  test -s $(HANDOFF_DIR)/$(1)/$(2)/$$file || { echo "handoff: $(1)/$(2)/$$file is missing"; exit 1; }; done
 endef
 
-.PHONY: handoff handoff-820 handoff-850 handoff-sdc
-handoff: handoff-820 handoff-850
+.PHONY: handoff handoff-820 handoff-850 handoff-1000 handoff-sdc
+handoff: handoff-820 handoff-850 handoff-1000
 
 handoff-820: gds-lane views-lane gds-top views-top
 	$(MAKE) --no-print-directory spef-lane spef-top
@@ -36,6 +36,11 @@ handoff-850: gds-lane-850 views-lane-850 gds-top-850 views-top-850
 	$(MAKE) --no-print-directory spef-lane-850 spef-top-850
 	$(call handoff_level,850,ibwt_lane,$(LANE850_DIR),$(lane850_env) FLOW_EXTRA_SDC=$(ECO_SDC))
 	$(call handoff_level,850,ibwt_top,$(TOP850_DIR),$(top850_env) FLOW_EXTRA_SDC=$(ECO_SDC))
+
+handoff-1000: gds-lane-1000 views-lane-1000 gds-top-1000 views-top-1000
+	$(MAKE) --no-print-directory spef-lane-1000 spef-top-1000
+	$(call handoff_level,1000,ibwt_lane,$(LANE1000_DIR),$(lane1000_env) FLOW_EXTRA_SDC=$(ECO1000_SDC))
+	$(call handoff_level,1000,ibwt_top,$(TOP1000_DIR),$(top1000_env) FLOW_EXTRA_SDC=$(ECO1000_SDC))
 
 handoff-sdc:
 	$(call layout,$(HANDOFF_ENV),flow/mode_sdc.tcl,$(HANDOFF_LOG))

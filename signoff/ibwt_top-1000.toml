@@ -126,7 +126,7 @@ reason = "the register map ignores reg_addr[1:0] (word-aligned byte addresses), 
 # The top's grid is fed from a bump array on a 25 um lattice, VDD and VSS in a
 # checkerboard, with 16 um pads. Its feed points, three on every M9 strap of a
 # pad's supply under the pad, are in signoff/ibwt_top.power.toml, which the power
-# grid step writes. Each lane copy draws the power that the lane's own 1 GHz
-# run measured from its workload.
+# grid step writes. Each lane copy draws 103.1 mW, the 103.05 mW that the
+# lane's own 1 GHz run measured from its workload, rounded up.
 [power]
-macro_mw.ibwt_lane = 110.0
+macro_mw.ibwt_lane = 103.1
