@@ -6,8 +6,8 @@ Fluorite-IBWT is delivered as one hard block, ``ibwt_top``, with an L-shaped
 outline in a 638.496 x 395.280 um box. The notch at the northeast corner,
 255.420 x 177.930 um, is left for the host DMA block (R10). Inside are the top
 logic, eight output buffers and four copies of the hardened lane ``ibwt_lane``.
-The block comes in two revisions with the same outline and pins, the base at
-820 MHz and an ECO revision at 850 MHz. The ports and registers are
+The block comes in three revisions with the same outline and pins, the base at
+820 MHz and ECO revisions at 850 MHz and at 1 GHz. The ports and registers are
 specified in *Fluorite-IBWT port and register specification*, and the design,
 floorplan and budgets in *Fluorite-IBWT design specification*. These notes
 cover what the chip around the block has to provide. Measured figures and the
@@ -28,8 +28,9 @@ Clocks
 
 ``clk_core`` clocks both streams and must be the clock of the stream neighbours
 at the block boundary, the same divided PLL output or its phase. It runs at
-820 MHz for the base revision and at 850 MHz for the ECO revision, which shares
-the upstream decoder's divided PLL output. ``clk_reg`` runs at 100 MHz from the
+820 MHz for the base revision, at 850 MHz for the first ECO revision, which
+shares the upstream decoder's divided PLL output, and at 1 GHz for the faster
+bin's revision. ``clk_reg`` runs at 100 MHz from the
 host side and is asynchronous to ``clk_core``. The block synchronizes between
 the two itself.
 
@@ -155,7 +156,9 @@ views and are estimates. In the top's IR analysis each lane copy draws a fixed
 90 mW (macros, cells and clock) at its supply pins. The lane's own sign-off
 measured 85.8 mW at 820 MHz (R11), which scales to 88.9 mW at 850 MHz, and the
 850 MHz revision confirms the load with its own lane sign-off, which measured
-88.0 mW (R19). With each lane counted at 90 mW the top's sign-off gives
+88.0 mW (R19). At 1 GHz the lane's own sign-off measured 103.05 mW, and the
+1 GHz top counts each lane copy at 103.1 mW, which gives 456.0 mW for the
+block and a static drop of 1.81% (R33, R34). With each lane counted at 90 mW the top's sign-off gives
 396.5 mW for the whole block at 820 MHz (R12). The block's total power for the
 chip's budget is the sum of the four lane figures and the top's, as recorded
 in ``runs/`` for each revision.
@@ -165,14 +168,15 @@ Hand-off views
 ==============
 
 The views are built from a clean checkout, and none is committed.
-``make handoff`` builds both revisions, and ``make handoff-820`` or
-``make handoff-850`` builds one:
+``make handoff`` builds the three revisions, and ``make handoff-820``,
+``make handoff-850`` or ``make handoff-1000`` builds one:
 
 ========  ========================  ===============  ========================
 revision  ``clk_core``              target           folder
 ========  ========================  ===============  ========================
 base      820 MHz (1,219.5 ps)      ``handoff-820``  ``build/handoff/820/``
 ECO       850 MHz (1,176 ps)        ``handoff-850``  ``build/handoff/850/``
+ECO       1 GHz (1,000 ps)          ``handoff-1000`` ``build/handoff/1000/``
 ========  ========================  ===============  ========================
 
 Each folder holds ``ibwt_top/`` for the block and ``ibwt_lane/`` for the lane.
@@ -200,8 +204,8 @@ of its own, from an SDC without ``set_driving_cell``, so that no corner takes
 another's clock-to-output. The slow corner serves setup and the fast corner
 hold. The netlist is the final routed, scan-stitched Verilog. The SDC files are
 the constraints as read at the revision's period. Both functional SDC files
-carry 36.6 ps of setup uncertainty on ``clk_core``, which at 850 MHz is 3.1% of
-the period rather than 3%. The lane's netlist, parasitics and Liberty come with
+carry 36.6 ps of setup uncertainty on ``clk_core`` at 820 and 850 MHz, which at
+850 MHz is 3.1% of the period rather than 3%, and 30 ps (3%) at 1 GHz. The lane's netlist, parasitics and Liberty come with
 the block, so flat timing can be run through the hierarchy.
 
 
@@ -218,16 +222,25 @@ replaces the netlist, GDS, SPEF, Liberty and SDC of ``build/handoff/820/`` with
 those of ``build/handoff/850/``, and takes every view from one folder. The
 cells changed in each round and the paths it fixed are recorded in ``runs/``.
 
+The 1 GHz revision is made the same way, by two rounds a level
+(``runs/eco_1000.rst``), and is taken from ``build/handoff/1000/``. Its
+netlists hold SLVT cells (10 in the lane, 84 in the top), so the chip's
+timing, power and physical views must include the kit's SLVT libraries and
+LEF beside the LVT and RVT ones. No cell was added or moved: the changes are
+Vt swaps and a few in-place upsizings.
+
 
 What was not run
 ================
 
-No level of either revision is signed off. The lane's sign-off ends open on
-its mutant score, 83.3% against 85% (R17 at 820 MHz, R19 at 850 MHz), and the
-top's on its levels check, which waits for the lane (R18, R20). At 850 MHz the
+No level of any revision is signed off. The lane's sign-off ends open on
+its mutant score, 25 of 30 against the bar of 26 of 30 (R29 at 820 MHz, R31
+at 850 MHz, R33 at 1 GHz), and the top's on its levels check, which waits for
+the lane (R30, R32, R34). At 850 MHz the
 sign-off's frozen check also stays open at both levels, because it stops on an
 ECO round that changed nothing, and the project's own ECO limits check stands
-in for it. Every other check that the four sign-offs apply passed. Beyond that,
+in for it; at 1 GHz it passes. Every other check that the six sign-offs apply
+passed. Beyond that,
 note the following:
 
 * No silicon has been made, and no figure here comes from silicon.
@@ -236,9 +249,10 @@ note the following:
 * Memory timing and power rest on typical-only views and are estimates
   (section "Memory timing").
 * Flat timing through the hierarchy is the project's own script
-  (``make flat-timing``, ``make flat-timing-850``), outside the sign-off. In
-  the clean rebuild of 13619c5 it gave +95.9 ps of setup at 820 MHz, +68.6 ps
-  at 850 MHz, and +8.0 ps of hold at both, over both modes and corners.
+  (``make flat-timing``, ``make flat-timing-850``, ``make flat-timing-1000``),
+  outside the sign-off. In the clean rebuild of ecf2e1d it gave +95.9 ps of
+  setup at 820 MHz, +68.6 ps at 850 MHz and +19.1 ps at 1 GHz, and +8.0, +8.0
+  and +7.9 ps of hold, over both modes and corners.
 * Shift timing rests on static timing of the shift mode alone. The scan shift
   simulation has no delays and checks only the connection and order of the
   chains.
@@ -249,7 +263,7 @@ note the following:
   levels (R11, R12), and the flow has none.
 * The ECO rounds found nothing to repair at 1,176 ps, so the 850 MHz
   databases equal the 820 MHz ones and only their constraints differ
-  (``runs/eco_850.rst``). The repair steps of the rounds were run only on a
-  scratch copy of the lane at 1,000 ps.
+  (``runs/eco_850.rst``). The repair steps were first used in the 1 GHz
+  rounds.
 * Every measured figure in these notes belongs to the 820 MHz base unless it is
-  marked as the 850 MHz revision's.
+  marked as the 850 MHz or 1 GHz revision's.
