@@ -144,7 +144,8 @@ check-designs-1000:
 signoff-lane-1000: $(LANE1000_DIR)/final.gds
 	signoff run signoff/ibwt_lane-1000.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ibwt_lane-1000.full
 signoff-top-1000: $(TOP1000_DIR)/final.gds $(TOP1000_DIR)/db/final.def $(LANE1000_VIEWS)
-	signoff run signoff/ibwt_top-1000.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ibwt_top-1000.full
+	@mkdir -p $(SIGNOFF_DIR)
+	flock $(TOP_SIGNOFF_LOCK) signoff run signoff/ibwt_top-1000.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ibwt_top-1000.full
 
 # Parasitics and flat timing of the 1 GHz revision
 .PHONY: spef-lane-1000 spef-top-1000 flat-timing-1000
