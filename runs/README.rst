@@ -18,9 +18,18 @@ bench's last change, and R16 failed its netlist run of ``test=shift`` on that
 older bench. R17 to R20 are the whole runs of ``make signoff`` on a clean clone
 of 13619c5 with an empty HOME (70 minutes), and R21 to R24 those on a clean
 clone of 7e60c09 (65 minutes), which rebuilt the same databases and gave the
-same figures. Sign-off figures of whole runs are kept in ``signoff.csv``, which
-``make signoff SIGNOFF_FLAGS=--record`` renews; R17 to R20 wrote the present
-file, and R21 to R24 wrote it again byte for byte.
+same figures. Rows marked 1000 are at 1 GHz (1,000 ps) with 30 ps of setup
+uncertainty. R25 and R26 give the 1 GHz rounds' own timing on extracted wires
+after the last round of each level, as the scripts stood at aced2a8 and
+890d3c1 (the start and every round are in
+``eco_1000.rst``). R27 and R28 were run from the working trees that became
+aced2a8 and e793930, with the same databases as R33 and R34; they lacked only
+their record rows. R29 to R34 are the whole run of ``make signoff`` on a clean
+clone of ecf2e1d with an empty HOME, all six configurations, which rebuilt
+the 820 and 850 MHz databases to the same SHA-256 as R21 to R24. Sign-off
+figures of whole runs are kept in ``signoff.csv``, which ``make signoff
+SIGNOFF_FLAGS=--record`` renews; R17 to R20 wrote the file, R21 to R24 wrote it
+again byte for byte, and R29 to R34 added the rows of the 1 GHz revision.
 
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================
 run    level  commit    stage reached   WNS     TNS       hold    overflow   DRC    cell area um2   record
@@ -49,4 +58,14 @@ R21    lane   7e60c09   sign-off        +168.9  0         +15.0   n/a        0  
 R22    top    7e60c09   sign-off        +113.2  0         +7.6    n/a        0      1,812           ``closure.rst``
 R23    lane   7e60c09   sign-off 850    +125.4  0         +15.0   n/a        0      4,682           ``closure.rst``
 R24    top    7e60c09   sign-off 850    +71.4   0         +7.6    n/a        0      1,812           ``closure.rst``
+R25    lane   aced2a8   ECO 1000, r2    +19.1   0         +15.1   n/a        n/a    4,682           ``eco_1000.rst``
+R26    top    890d3c1   ECO 1000, r2    +26.6   0         +8.0    n/a        n/a    1,812           ``eco_1000.rst``
+R27    lane   (tree)    sign-off 1000   +27.5   0         +15.2   n/a        0      4,682           ``eco_1000.rst``
+R28    top    (tree)    sign-off 1000   +36.4   0         +7.6    n/a        0      1,812           ``eco_1000.rst``
+R29    lane   ecf2e1d   sign-off        +168.9  0         +15.0   n/a        0      4,682           ``closure.rst``
+R30    top    ecf2e1d   sign-off        +113.2  0         +7.6    n/a        0      1,812           ``closure.rst``
+R31    lane   ecf2e1d   sign-off 850    +125.4  0         +15.0   n/a        0      4,682           ``closure.rst``
+R32    top    ecf2e1d   sign-off 850    +71.4   0         +7.6    n/a        0      1,812           ``closure.rst``
+R33    lane   ecf2e1d   sign-off 1000   +27.5   0         +15.2   n/a        0      4,682           ``closure.rst``
+R34    top    ecf2e1d   sign-off 1000   +36.4   0         +7.6    n/a        0      1,812           ``closure.rst``
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================

@@ -227,3 +227,29 @@ No level of either revision ends SIGNOFF PASS, so release 1.1 is not marked:
 the 820 MHz lane stays open on its mutant score, a tool item as above, and
 the top on its levels check through the lane. Release 1.0 stays the last
 release.
+
+Clean run of the three revisions (R29 to R34)
+---------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of ecf2e1d with an
+empty HOME and an empty build folder ran from 11:39 to 12:52 (73 minutes) and
+ended ``make signoff: failed: signoff-top-1000``: with the base, 850 MHz and
+1 GHz top sign-offs at once, the kernel's out-of-memory killer stopped the
+1 GHz one (19.4 GB resident). Every other step passed. ``signoff-top-1000`` was
+then run alone in the same clone with ``--record`` (12:43 to 13:30, R34). The
+top sign-offs of the two revisions now take a lock in turn (b00323a); no whole
+run has confirmed that change yet.
+
+Verdicts: R29 ibwt_lane OPEN (mutants), R30 ibwt_top OPEN (levels), R31
+ibwt_lane-850 OPEN (mutants, frozen), R32 ibwt_top-850 OPEN (frozen, levels),
+R33 ibwt_lane-1000 OPEN (mutants), R34 ibwt_top-1000 OPEN (levels). The base
+and 850 MHz figures equal R21 to R24; 1 GHz: lane setup +27.5 ps, hold
++15.2 ps, 103.05 mW, IR 0.61%; top setup +36.4 ps, hold +7.6 ps, 456.0 mW,
+IR 1.81%. The final DEF and netlist of both levels at 820 and 850 MHz have the
+SHA-256 of R21 to R24 (lane ef7b211a...00c1 and 69ecda04...5e90, top
+2f891751...a890b and 1d2e64a4...dd77); the 1 GHz lane DEF f2f8eca7...4b05 and
+top DEF 86246c84...b382 equal those of the working tree. ``runs/signoff.csv``
+gained the rows of the 1 GHz revision.
+
+CI (``make ci``) passed on a clean clone of ecf2e1d with an empty HOME in
+754 s (12 min 34 s), while the clean run shared the machine.

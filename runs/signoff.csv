@@ -12,6 +12,19 @@ ibwt_lane,setup_slack_ns,0.168898
 ibwt_lane,synth_cells,26455
 ibwt_lane,timed_endpoints,25356
 ibwt_lane,wire_length_um,250123
+ibwt_lane-1000,bench_bytes_per_kcycle,3443
+ibwt_lane-1000,cell_area_um2,4682.48
+ibwt_lane-1000,core_area_um2,29003.7
+ibwt_lane-1000,die_area_um2,29745.1
+ibwt_lane-1000,excepted_endpoints,0
+ibwt_lane-1000,exceptions,4
+ibwt_lane-1000,hold_slack_ns,0.015233
+ibwt_lane-1000,period_ns,1
+ibwt_lane-1000,power_mw,103.05
+ibwt_lane-1000,setup_slack_ns,0.027507
+ibwt_lane-1000,synth_cells,26455
+ibwt_lane-1000,timed_endpoints,25356
+ibwt_lane-1000,wire_length_um,250448
 ibwt_lane-850,bench_bytes_per_kcycle,3443
 ibwt_lane-850,cell_area_um2,4682
 ibwt_lane-850,core_area_um2,29003.7
@@ -39,6 +52,20 @@ ibwt_top,setup_slack_ns,0.113213
 ibwt_top,synth_cells,7303
 ibwt_top,timed_endpoints,11450
 ibwt_top,wire_length_um,458449
+ibwt_top-1000,bench_bytes_per_kcycle,3443
+ibwt_top-1000,cell_area_um2,1812.37
+ibwt_top-1000,core_area_um2,141916
+ibwt_top-1000,die_area_um2,252385
+ibwt_top-1000,excepted_endpoints,158
+ibwt_top-1000,exceptions,12
+ibwt_top-1000,hold_slack_ns,0.007633
+ibwt_top-1000,max_delays_ns,2.2195
+ibwt_top-1000,period_ns,1
+ibwt_top-1000,power_mw,455.964
+ibwt_top-1000,setup_slack_ns,0.036378
+ibwt_top-1000,synth_cells,7303
+ibwt_top-1000,timed_endpoints,11450
+ibwt_top-1000,wire_length_um,458460
 ibwt_top-850,bench_bytes_per_kcycle,3443
 ibwt_top-850,cell_area_um2,1812.37
 ibwt_top-850,core_area_um2,141916
