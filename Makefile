@@ -79,8 +79,9 @@ SIGNOFF_CHECK_STEPS := check-power-sources-top spef-lane spef-top spef-lane-850 
   macro-watch
 SIGNOFF_STREAM_LOG := $(SIGNOFF_DIR)/revision_850.log
 # A top's sign-off peaks near 20 GB. With three at once a clean run lost the
-# 1 GHz one to the kernel's out-of-memory killer, so the two revisions' top
-# sign-offs take a lock in turn, and at most two tops run at a time.
+# 1 GHz one to the kernel's out-of-memory killer. Two at once would leave too
+# little of this machine's 47 GB for the lane runs beside them, so the three
+# top sign-offs take one lock in turn.
 TOP_SIGNOFF_LOCK := $(SIGNOFF_DIR)/top_signoff.lock
 SIGNOFF_STREAM_1000_LOG := $(SIGNOFF_DIR)/revision_1000.log
 # Once built, the 820 MHz databases are taken as they are, so that the three

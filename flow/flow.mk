@@ -229,7 +229,7 @@ $(TOP_DIR)/views/ibwt_top_fast.lib: $(TOP_DIR)/db/7_route.odb flow/top/views.tcl
 # Whole sign-off of the top
 .PHONY: signoff-top
 signoff-top: $(TOP_GDS) $(TOP_DIR)/db/final.def
-	signoff run signoff/ibwt_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ibwt_top.full
+	flock $(TOP_SIGNOFF_LOCK) signoff run signoff/ibwt_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ibwt_top.full
 
 .PHONY: synth-top floorplan-top pdn-top scan-top place-top cts-top route-top gds-top picture-top views-top
 views-top: $(TOP_VIEWS)
