@@ -41,7 +41,7 @@ views and are estimates.
 | ECO equivalence | each round equal to the frozen RTL | n/a | EQUIVALENT at both levels | EQUIVALENT, all four rounds | `make equiv-eco`, `make equiv-eco-1000` at ecf2e1d |
 | SLVT share | at most 32% of cells at every level, after every round (the plan's base budget is 17%) | 0% lane, 0% top | 0% lane, 0% top | 0.03% lane (10 cells), 0.58% top (84 cells) | R29 to R34 at ecf2e1d |
 | lane power | at most what the top's IR analysis takes for each lane | 85.8 mW | 88.0 mW (the top takes 90 mW) | 103.05 mW (the top takes 103.1 mW) | R29, R31, R33 at ecf2e1d |
-| top power | estimate | 397.2 mW | 397.2 mW | 456.0 mW | R30, R32, R34 at ecf2e1d |
+| top power | estimate | 396.5 mW | 397.2 mW | 456.0 mW | R30, R32, R34 at ecf2e1d |
 | static IR drop | 3% a rail: 1% lane, 2% top | lane 0.50%, top 1.58% (VSS; VDD 1.08% in R12) | lane 0.52%, top 1.58% | lane 0.61%, top 1.81% | R29 to R34 at ecf2e1d |
 | DRC, LVS | clean | clean at both levels, no router markers | clean at both levels | clean at both levels | R29 to R34 at ecf2e1d |
 | frozen layout | the ECO keeps ports, logic, clock tree, placement, pins and outline | n/a | not judged (tool item, see Status) | passed at both levels | R33, R34 at ecf2e1d |
