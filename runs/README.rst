@@ -30,6 +30,10 @@ the 820 and 850 MHz databases to the same SHA-256 as R21 to R24. Sign-off
 figures of whole runs are kept in ``signoff.csv``, which ``make signoff
 SIGNOFF_FLAGS=--record`` renews; R17 to R20 wrote the file, R21 to R24 wrote it
 again byte for byte, and R29 to R34 added the rows of the 1 GHz revision.
+R35 to R40 are the whole run of ``make signoff`` on a clean clone of 0a95b8f
+(191 minutes), all six configurations in one pass with the top sign-offs in
+turn; they repeated every figure of R29 to R34 and wrote ``signoff.csv`` again
+byte for byte.
 
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================
 run    level  commit    stage reached   WNS     TNS       hold    overflow   DRC    cell area um2   record
@@ -68,4 +72,10 @@ R31    lane   ecf2e1d   sign-off 850    +125.4  0         +15.0   n/a        0  
 R32    top    ecf2e1d   sign-off 850    +71.4   0         +7.6    n/a        0      1,812           ``closure.rst``
 R33    lane   ecf2e1d   sign-off 1000   +27.5   0         +15.2   n/a        0      4,682           ``closure.rst``
 R34    top    ecf2e1d   sign-off 1000   +36.4   0         +7.6    n/a        0      1,812           ``closure.rst``
+R35    lane   0a95b8f   sign-off        +168.9  0         +15.0   n/a        0      4,682           ``closure.rst``
+R36    top    0a95b8f   sign-off        +113.2  0         +7.6    n/a        0      1,812           ``closure.rst``
+R37    lane   0a95b8f   sign-off 850    +125.4  0         +15.0   n/a        0      4,682           ``closure.rst``
+R38    top    0a95b8f   sign-off 850    +71.4   0         +7.6    n/a        0      1,812           ``closure.rst``
+R39    lane   0a95b8f   sign-off 1000   +27.5   0         +15.2   n/a        0      4,682           ``closure.rst``
+R40    top    0a95b8f   sign-off 1000   +36.4   0         +7.6    n/a        0      1,812           ``closure.rst``
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================

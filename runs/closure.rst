@@ -253,3 +253,46 @@ gained the rows of the 1 GHz revision.
 
 CI (``make ci``) passed on a clean clone of ecf2e1d with an empty HOME in
 754 s (12 min 34 s), while the clean run shared the machine.
+
+Whole run of the three revisions in one pass (R35 to R40)
+---------------------------------------------------------
+
+With the base top's sign-off taking the same lock as the revisions' (0a95b8f),
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 0a95b8f with an
+empty HOME and an empty build folder ran from 15:11:21 to 18:22:47 (191
+minutes) and ended ``make signoff: every step passed`` (exit 0). The three
+top sign-offs ran one after another (base, then 850 MHz, then 1 GHz), so the
+run took longer than R29 to R34 but lost none to the out-of-memory killer; a
+CI run of 420c737 shared the machine from about 17:57 to 18:09. Verdicts::
+
+    SIGNOFF OPEN ibwt_lane (not signed off): 26 passed; open: mutants
+    SIGNOFF OPEN ibwt_top (not signed off): 27 passed; open: levels
+    SIGNOFF OPEN ibwt_lane-850 (not signed off): 26 passed; open: mutants, frozen
+    SIGNOFF OPEN ibwt_top-850 (not signed off): 27 passed; open: frozen, levels
+    SIGNOFF OPEN ibwt_lane-1000 (not signed off): 27 passed; open: mutants
+    SIGNOFF OPEN ibwt_top-1000 (not signed off): 28 passed; open: levels
+
+These are R35 (lane), R36 (top), R37 (lane-850), R38 (top-850), R39
+(lane-1000) and R40 (top-1000). Each figure equals R29 to R34: setup +168.9,
++113.2, +125.4, +71.4, +27.5 and +36.4 ps; hold +15.0, +7.6, +15.0, +7.6,
++15.2 and +7.6 ps; IR 0.50%, 1.58%, 0.52%, 1.58%, 0.61% and 1.81%; power
+85.8, 396.5, 88.0, 397.2, 103.05 and 456.0 mW; mutants lane 83.3% at every
+revision, top 93.3%, 93.3% and 96.7%; 536 lane and 705 top cells resized at
+1 GHz. ``--record`` wrote ``runs/signoff.csv`` byte for byte as committed, so
+the file has no diff. Flat timing (own check): setup +95.9, +68.6 and +19.1 ps
+in func at the slow corner, hold +8.0, +8.0 and +7.9 ps at the fast corner.
+
+SHA-256 of the run's databases against the clean run of ecf2e1d: equal for the
+final DEF and netlist of the lane (ef7b211a...00c1, 69ecda04...5e90) and of the
+top (2f891751...a890b, 1d2e64a4...dd77) at 820 and 850 MHz, for the 1 GHz lane
+(DEF f2f8eca7...4b05, netlist 201f57cb...25ab) and top (DEF 86246c84...b382,
+netlist 939a7ec8...3d88), and for the GDS files (lane a4d664e9...1f17, top
+143486a9...ad26, 1 GHz lane 00cb9a4a...991f, 1 GHz top 2345d77e...9cb41).
+
+The top's mutant score is 93.3% at 820 and 850 MHz and 96.7% at 1 GHz in this
+run as in R29 to R34; the difference is survivor 19, caught only at the 1 GHz
+core period (see ``eco_1000.rst``).
+
+
+CI (``make ci``) passed on a clean clone of 420c737 with an empty HOME in
+716 s (11 min 56 s), while the top sign-offs of R38 and R40 shared the machine.

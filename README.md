@@ -28,7 +28,9 @@ Three revisions are delivered: the base at 820 MHz, and the same routed
 databases raised to 850 MHz and to 1 GHz by scripted timing ECOs (`eco/`).
 Every figure below comes from the whole `make signoff` run on a clean clone of
 commit ecf2e1d (runs R29 to R33, and R34 run alone in the same clone, see [runs/](runs/README.rst)) unless the row
-names another run. Setup is at the slow corner (SS, 0.63 V, 100 C) with 5%
+names another run. The whole run of 0a95b8f (R35 to R40: all six sign-offs in
+one pass, with the top sign-offs taking a lock in turn) gave every figure and
+verdict of R29 to R34 again. Setup is at the slow corner (SS, 0.63 V, 100 C) with 5%
 OCV, hold at the fast corner. Memory timing and power rest on typical-only
 views and are estimates.
 
@@ -82,7 +84,8 @@ passed except these, each listed in [signoff/pending](signoff/pending):
   database unchanged. This is a tool item: the project's own ECO limits check
   (`make check-eco`) stands in, and shows 0 changed instances with macros,
   pins, outline, grid and clock tree unchanged. Tried again with signoff
-  1.6d, the check stops the same way. At 1 GHz, where the rounds changed
+  1.6d (last on 2026-12-23), the check stops the same way, and the lane's
+  mutant check run alone again gave the same five survivors. At 1 GHz, where the rounds changed
   cells, the check passes at both levels.
 
 Open at each level: 820 MHz lane (mutants), 820 MHz top (levels); 850 MHz lane
@@ -105,7 +108,13 @@ as the runs before, ran all six sign-offs and every own check, and gave the
 figures above. Its time is a figure of the run and the machine: 70 minutes for
 R17 to R20 (four sign-offs), 151 minutes for a clean clone of 3b94d52 on a
 different machine, 65 minutes for R21 to R24, and, with the 1 GHz revision,
-73 minutes for R29 to R33 (11:39 to 12:52), in which the 1 GHz top's sign-off was killed by the out-of-memory killer with three top sign-offs at once; R34 then ran alone in the same clean clone (12:43 to 13:30), and the top sign-offs now take a lock in turn (b00323a), which no whole run has yet confirmed ([runs/closure.rst](runs/closure.rst)).
+73 minutes for R29 to R33 (11:39 to 12:52), in which the 1 GHz top's
+sign-off was killed by the out-of-memory killer with three top sign-offs at
+once (R34 then ran alone in the same clean clone, 12:43 to 13:30). The three
+top sign-offs now take one lock in turn (b00323a for the two revisions,
+0a95b8f for the base too), and the whole run of 0a95b8f, R35 to R40, ran all
+six configurations and every own check in one pass in 191 minutes (15:11 to
+18:22), exit 0 ([runs/closure.rst](runs/closure.rst)).
 
 ## Release 1.1
 
@@ -114,7 +123,9 @@ in the table above in R29 to R34. It delivers the three revisions, not signed
 off, with the open items listed under Status: the lane's mutant score at every
 revision, the top's levels check that waits on it, and at 850 MHz the frozen
 check that cannot judge a round that changed nothing. Later commits add
-records and documents only.
+records and documents, and make `make signoff` run the base top's sign-off
+under the same lock as the revisions' (0a95b8f, whose whole run R35 to R40
+repeated every figure of the release).
 
 Release 1.0 is commit 13619c5, tagged `v1.0` (820 and 850 MHz, R17 to R20).
 
