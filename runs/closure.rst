@@ -295,4 +295,4 @@ core period (see ``eco_1000.rst``).
 
 
 CI (``make ci``) passed on a clean clone of 420c737 with an empty HOME in
-716 s (11 min 56 s), while the top sign-offs of R38 and R40 shared the machine.
+716 s (11 min 56 s), while R40 (the 1 GHz top's sign-off) shared the machine.
