@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/checks.mk
 include eco/eco.mk
 include eco/eco_1000.mk
+include eco/eco1.mk
 include flow/handoff.mk
 include tools/flow.mk
 include tools/four_state.mk

@@ -3,7 +3,9 @@
 
 Each revision takes the base description of a level, sets the clk_core period
 and target to the revision's, and adds the revision's own constraint file after
-the base ones. designs/LEVEL_REVISION.json is the generated file.
+the base ones. The functional ECO revisions also name the patched copies of the
+RTL and bench in place of the frozen files, and give the bench its own time.
+designs/LEVEL_REVISION.json is the generated file.
 """
 
 import argparse
@@ -13,7 +15,22 @@ import sys
 REVISIONS = {
     "850": {"period_ns": 1.176, "sdc": "constraints/clk_core_850.sdc"},
     "1000": {"period_ns": 1.0, "sdc": "constraints/clk_core_1000.sdc"},
+    "850_eco1": {"period_ns": 1.176, "sdc": "constraints/clk_core_850.sdc", "patched": True},
+    "1000_eco1": {"period_ns": 1.0, "sdc": "constraints/clk_core_1000.sdc", "patched": True},
 }
+
+# Patched copies of the functional ECO, and its bench time in seconds
+ECO1_COPIES = {
+    "rtl/top/ibwt_regs.v": "build/eco1/src/rtl/top/ibwt_regs.v",
+    "tb/ibwt_tb.sv": "build/eco1/src/tb/ibwt_tb.sv",
+}
+ECO1_BENCH_SECONDS = 40
+
+
+def patched(names, frozen):
+    if frozen not in names:
+        sys.exit(f"design_revision: the description names no {frozen}")
+    return [ECO1_COPIES.get(name, name) for name in names]
 
 
 def revision(path, settings):
@@ -25,6 +42,10 @@ def revision(path, settings):
     clocks[0]["period_ns"] = settings["period_ns"]
     clocks[0]["target_ns"] = settings["period_ns"]
     design["flow"]["sdc"] = design["flow"]["sdc"] + [settings["sdc"]]
+    if settings.get("patched"):
+        design["files"] = patched(design["files"], "rtl/top/ibwt_regs.v")
+        design["bench"]["files"] = patched(design["bench"]["files"], "tb/ibwt_tb.sv")
+        design["bench"]["seconds"] = ECO1_BENCH_SECONDS
     return json.dumps(design, indent=2) + "\n"
 
 
