@@ -182,3 +182,76 @@ covers each of them.
        the downstream receiver discards the partial page, which gets no
        ``out_tlast``. Integration resets or flushes both neighbours to match.
      - test=core_reset
+
+ECO 1 plan
+==========
+
+ECO 1 adds the read-only FIRST_ERROR register to the routed 850 MHz and 1 GHz
+tops (*Fluorite-IBWT port and register specification*, section "Register
+map"). The review of its plan found the five cases below, all serious. The
+last column names the check, or the part of the ECO 1 record, that must show
+each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - The first plan edited the frozen top RTL and the benches, with the
+       change behind a define. Every released revision reads those files,
+       and so does the lane's sign-off, because the lane's bench is the top
+       bench run with the top RTL. A frozen design must keep its RTL, and an
+       ECO must bring its RTL or test change as a patch applied to a copy.
+     - serious
+     - ``rtl/``, ``tb/`` and the design descriptions of the released
+       revisions stay locked and unchanged. The change is a patch in ``eco/``,
+       applied to copies under ``build/``, and only the design descriptions of
+       the ECO revisions name the copies.
+     - the lock check, green in CI and in every whole run, and the release 1.1
+       databases rebuilt to the same SHA-256 with the same verdicts (ECO 1
+       record)
+   * - E2
+     - A check or a note that names a git tag of release 1.1 fails on a clean
+       clone, which has no tags.
+     - serious
+     - Releases are named by their commit, and no make target reads a tag.
+     - CI on a clean clone, the release section of the README
+   * - E3
+     - Sizing and Vt swaps of the new cells alone cannot repair hold on the
+       new scan links, or on the shift mode's paths from ``clk_reg`` into the
+       new ``clk_core`` flops, where the ``clk_reg`` tree arrives about 100 ps
+       early. Nor can they keep 32 new reset loads off the core reset tree,
+       which held the top's worst path at 1 GHz before its ECO rounds.
+     - serious
+     - New nets get buffers and delay cells, and a new tap on an existing
+       critical net gets an isolating buffer, all within the timing ECO
+       limits. No cell of the start database changes.
+     - hold at the fast corner in both modes at each ECO top, and setup of
+       the reset paths at 1 GHz before and after (ECO 1 record)
+   * - E4
+     - Eight configurations now include five top sign-offs of about 20 GB
+       each. Two of them at once, next to the lane runs, the ECO stages and
+       CI, can wake the out-of-memory killer. Moving the superseded
+       configurations out of ``make signoff`` instead leaves them unrun.
+     - serious
+     - All eight stay in ``make signoff``. The top sign-offs run one at a time
+       under one lock while other work overlaps them, and the run time is
+       measured and reported.
+     - the whole run on a clean clone and its time (ECO 1 record)
+   * - E5
+     - Thirty-two new flops on the one clock-tree leaf of their neighbours
+       more than double its load, since a cluster of the tree holds at most 24
+       flops. The leaf can then break the clock slew limit and move the
+       neighbours' arrival. A new clock gate driving all 32 breaks slew as
+       well, and the frozen check counts it as a new clock-tree cell.
+     - serious
+     - The new flops are spread a few to a leaf over the existing leaves near
+       the register block, and slew and arrivals are recorded before and
+       after. A new gate would need a buffer stage and exception entries.
+     - the clock table of the ECO 1 record, the sign-off's clock slew and
+       frozen checks

@@ -216,6 +216,7 @@ addr     name         access  reset          content
 0x0C     PAGES_IN     RO      0x0000_0000    pages taken
 0x10     PAGES_OUT    RO      0x0000_0000    pages sent
 0x14     ERROR_PAGES  RO      0x0000_0000    flagged pages taken
+0x18     FIRST_ERROR  RO      0x0000_0000    first flagged page, ECO 1 revisions only
 =======  ===========  ======  =============  =========================================
 
 Bits not listed below read 0 and ignore writes. Writes to read-only registers
@@ -265,6 +266,37 @@ PAGES_IN, PAGES_OUT and ERROR_PAGES are 32-bit counters that wrap from
 ERROR_PAGES counts the pushed pages that carry an error. PAGES_OUT counts pages
 whose last beat is accepted on ``out_`` (``out_tvalid``, ``out_tready`` and
 ``out_tlast`` high).
+
+FIRST_ERROR
+
+=======  ============  ==================================================
+bits     name          meaning
+=======  ============  ==================================================
+31:0     FIRST_ERROR   number of the first flagged page since ERROR last
+                       held no set bit
+=======  ============  ==================================================
+
+A page's number is the value PAGES_IN holds just before the page's order entry
+is pushed. The first page after a core reset is therefore page 0, and the
+numbers wrap with PAGES_IN. When a flagged page's order entry is pushed,
+FIRST_ERROR takes its number if ERROR holds no set bit after any clearing
+write of the same cycle has acted, and holds otherwise. The driver can then
+ask the host to send that page again without watching ``out_tuser`` on every
+output page.
+
+For example, after a core reset pages 2 and 4 are short, and FIRST_ERROR reads
+2. The host writes ``0x7`` to ERROR, and when page 6 then has a header error,
+FIRST_ERROR reads 6.
+
+Revisions
+---------
+
+The map above is the ECO 1 revision of the register map, carried by the
+850 MHz ECO 1 and 1 GHz ECO 1 revisions of release 1.2. The 820 MHz base and
+the 850 MHz and 1 GHz revisions of release 1.1 have no FIRST_ERROR. There
+``0x18`` reads 0 and ignores writes, as every address without a register does.
+Every other register, the streams and the ports behave the same in all five
+revisions.
 
 Enables
 -------
@@ -390,6 +422,14 @@ a write of 1 to an ERROR bit in the same        the written bit clears and the o
 cycle as a new error of another kind            is set
 a read of a counter, ERROR or STATUS in the     the value from before the change
 cycle it changes
+a flagged page's order entry pushed in the      FIRST_ERROR takes the page's number
+same cycle as a write that clears every bit
+still set in ERROR
+a flagged page's order entry pushed in the      FIRST_ERROR holds
+same cycle as a write that leaves an ERROR
+bit set
+a flagged page's order entry pushed in the      the read returns FIRST_ERROR from before
+same cycle as a read of FIRST_ERROR             the push
 a write to CTRL in the middle of a page         the page goes on to its lane unchanged, and
                                                 the new value acts from the next header
 a CTRL write that clears ``ENGINE_EN`` during   the padding or the drop finishes, and the

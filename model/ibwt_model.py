@@ -590,6 +590,108 @@ def format_table(rows):
     return "\n".join(lines)
 
 
+# Registers
+
+SHORT_PAGE = 0x1
+LONG_PAGE = 0x2
+HEADER_ERROR = 0x4
+
+WORD_CTRL = 0
+WORD_STATUS = 1
+WORD_ERROR = 2
+WORD_PAGES_IN = 3
+WORD_PAGES_OUT = 4
+WORD_ERROR_PAGES = 5
+WORD_FIRST_ERROR = 6
+
+COUNTER_MASK = 0xFFFFFFFF
+
+# Register map of each revision, named as in the design descriptions
+REGISTER_MAPS = {
+    "820": "base",
+    "850": "base",
+    "1000": "base",
+    "850_eco1": "eco1",
+    "1000_eco1": "eco1",
+}
+
+
+class Registers:
+    """Register reads as the host sees them, one clk_core edge at a time.
+
+    STATUS follows the datapath, which this model does not time, so a read of
+    it returns the status attribute as the caller sets it.
+    """
+
+    def __init__(self, revision="820"):
+        if revision not in REGISTER_MAPS:
+            raise ValueError("no revision %r, expected one of %s" % (revision, ", ".join(REGISTER_MAPS)))
+        self.revision = revision
+        self.register_map = REGISTER_MAPS[revision]
+        self.status = 0
+        self.core_reset()
+
+    def core_reset(self):
+        self.engine_en = 1
+        self.lane_en = 0xF
+        self.error = 0
+        self.pages_in = 0
+        self.pages_out = 0
+        self.error_pages = 0
+        self.first_error = 0
+
+    def value(self, address):
+        """The word at a byte address, as a read at this edge returns it."""
+        values = {
+            WORD_CTRL: (self.lane_en << 4) | self.engine_en,
+            WORD_STATUS: self.status,
+            WORD_ERROR: self.error,
+            WORD_PAGES_IN: self.pages_in,
+            WORD_PAGES_OUT: self.pages_out,
+            WORD_ERROR_PAGES: self.error_pages,
+        }
+        if self.register_map == "eco1":
+            values[WORD_FIRST_ERROR] = self.first_error
+        return values.get((address >> 2) & 0x3F, 0)
+
+    def edge(self, push=None, pop=False, read=None, write=None):
+        """Advance one clk_core edge and return the value read, or None.
+
+        push is the ERROR flags of a page whose order entry is pushed at this
+        edge (0 for a good page), and pop is true when a page's last beat is
+        taken on out_. The edge performs at most one access, a read of a byte
+        address or a write of an (address, data) pair.
+        """
+        if read is not None and write is not None:
+            raise ValueError("the port performs one access an edge")
+        result = None if read is None else self.value(read)
+
+        clear = 0
+        if write is not None:
+            address, data = write
+            word = (address >> 2) & 0x3F
+            if word == WORD_CTRL:
+                self.engine_en = data & 0x1
+                self.lane_en = (data >> 4) & 0xF
+            elif word == WORD_ERROR:
+                clear = data & 0x7
+
+        held = self.error & ~clear
+        flags = 0
+        if push is not None:
+            flags = push & 0x7
+            if flags and not held:
+                self.first_error = self.pages_in
+            self.pages_in = (self.pages_in + 1) & COUNTER_MASK
+            if flags:
+                self.error_pages = (self.error_pages + 1) & COUNTER_MASK
+        self.error = held | flags
+
+        if pop:
+            self.pages_out = (self.pages_out + 1) & COUNTER_MASK
+        return result
+
+
 # Command line
 
 def command_invert(arguments):

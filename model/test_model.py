@@ -215,6 +215,131 @@ def test_engine_schedule_orders_pages():
             assert after.header >= before.scatter_end
 
 
+# Registers
+
+FIRST_ERROR = 0x18
+
+
+def push_pages(registers, flags):
+    for page_flags in flags:
+        registers.edge(push=page_flags)
+
+
+def test_first_error_takes_first_flagged_page():
+    for revision in ("850_eco1", "1000_eco1"):
+        registers = model.Registers(revision)
+        push_pages(registers, [0, 0, model.SHORT_PAGE, 0, model.LONG_PAGE])
+        assert registers.edge(read=FIRST_ERROR) == 2
+        assert registers.edge(read=0x14) == 2
+        assert registers.edge(read=0x08) == model.SHORT_PAGE | model.LONG_PAGE
+
+
+def test_first_error_after_error_clears():
+    registers = model.Registers("850_eco1")
+    push_pages(registers, [0, 0, model.SHORT_PAGE, 0, model.SHORT_PAGE])
+    registers.edge(write=(0x08, 0x7))
+    push_pages(registers, [0, model.HEADER_ERROR])
+    assert registers.edge(read=FIRST_ERROR) == 6
+
+    # Clearing only some bits keeps the capture
+    registers.edge(push=model.LONG_PAGE)
+    registers.edge(write=(0x08, model.HEADER_ERROR))
+    registers.edge(push=model.SHORT_PAGE)
+    assert registers.edge(read=FIRST_ERROR) == 6
+    assert registers.edge(read=0x08) == model.LONG_PAGE | model.SHORT_PAGE
+
+
+def test_first_error_flagged_push_meets_access():
+    # Write that clears the last set bit
+    registers = model.Registers("1000_eco1")
+    push_pages(registers, [model.SHORT_PAGE, 0, 0])
+    registers.edge(push=model.HEADER_ERROR, write=(0x08, model.SHORT_PAGE))
+    assert registers.edge(read=FIRST_ERROR) == 3
+    assert registers.edge(read=0x08) == model.HEADER_ERROR
+
+    # Write that leaves a bit set
+    registers = model.Registers("1000_eco1")
+    push_pages(registers, [model.SHORT_PAGE | model.HEADER_ERROR, 0, 0])
+    registers.edge(push=model.LONG_PAGE, write=(0x08, model.SHORT_PAGE))
+    assert registers.edge(read=FIRST_ERROR) == 0
+    assert registers.edge(read=0x08) == model.HEADER_ERROR | model.LONG_PAGE
+
+    # Read of FIRST_ERROR
+    registers = model.Registers("1000_eco1")
+    push_pages(registers, [0, 0, 0, 0])
+    assert registers.edge(push=model.SHORT_PAGE, read=FIRST_ERROR) == 0
+    assert registers.edge(read=FIRST_ERROR) == 4
+
+
+def test_first_error_resets_and_ignores_writes():
+    registers = model.Registers("850_eco1")
+    push_pages(registers, [0, model.HEADER_ERROR])
+    registers.edge(write=(FIRST_ERROR, 0x1234))
+    assert registers.edge(read=FIRST_ERROR) == 1
+    assert registers.edge(read=FIRST_ERROR | 0x3) == 1
+    registers.core_reset()
+    assert registers.edge(read=FIRST_ERROR) == 0
+    registers.edge(push=model.SHORT_PAGE)
+    assert registers.edge(read=FIRST_ERROR) == 0
+
+
+def test_first_error_wraps_with_pages_in():
+    registers = model.Registers("1000_eco1")
+    registers.pages_in = 0xFFFFFFFF
+    registers.edge(push=model.LONG_PAGE)
+    assert registers.edge(read=FIRST_ERROR) == 0xFFFFFFFF
+    assert registers.edge(read=0x0C) == 0
+    registers.edge(write=(0x08, 0x7))
+    registers.edge(push=model.LONG_PAGE)
+    assert registers.edge(read=FIRST_ERROR) == 0
+
+
+def test_release_1_1_reads_zero_above_error_pages():
+    for revision in ("820", "850", "1000"):
+        registers = model.Registers(revision)
+        push_pages(registers, [0, model.SHORT_PAGE, model.HEADER_ERROR])
+        registers.edge(write=(FIRST_ERROR, 0x5))
+        for address in range(0x18, 0x100, 4):
+            assert registers.edge(read=address) == 0, "%s reads %#x" % (revision, address)
+        assert registers.edge(read=0x14) == 2
+    eco = model.Registers("850_eco1")
+    push_pages(eco, [0, model.SHORT_PAGE])
+    for address in range(0x1C, 0x100, 4):
+        assert eco.edge(read=address) == 0
+
+
+def test_default_register_map_is_the_base():
+    assert model.Registers().register_map == "base"
+    try:
+        model.Registers("eco1")
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a register map name was taken as a revision")
+
+
+def test_registers_before_eco1():
+    registers = model.Registers()
+    assert registers.edge(read=0x00) == 0xF1
+    registers.edge(write=(0x01, 0x21))
+    assert registers.edge(read=0x00) == 0x21
+
+    # A set and a clear of ERROR meet
+    registers.edge(push=model.SHORT_PAGE)
+    registers.edge(push=model.SHORT_PAGE, write=(0x08, model.SHORT_PAGE))
+    assert registers.edge(read=0x08) == model.SHORT_PAGE
+    registers.edge(push=model.HEADER_ERROR, write=(0x08, model.SHORT_PAGE))
+    assert registers.edge(read=0x08) == model.HEADER_ERROR
+
+    # Push and pop in one edge, counter read before the change
+    assert registers.edge(push=0, pop=True, read=0x0C) == 3
+    assert registers.edge(read=0x0C) == 4
+    assert registers.edge(read=0x10) == 1
+    assert registers.edge(read=0x14) == 3
+    registers.edge(write=(0x0C, 0))
+    assert registers.edge(read=0x0C) == 4
+
+
 # Generated cases
 
 def test_cases_are_current():
