@@ -48,3 +48,75 @@ check-designs-eco1:
 function-top-eco1: eco1-sources
 	signoff run signoff/ibwt_top-850-eco1.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ibwt_top-850-eco1.function
+
+# The change on each revision's routed top
+# The 850 MHz top starts from its round's database, the 1 GHz top from its
+# round 2. Both sessions read the SLVT views as the 1 GHz rounds do, so that a
+# repair may size a new cell in any Vt.
+TOP850_ECO1_DIR := build/top850_eco1
+TOP1000_ECO1_DIR := build/top1000_eco1
+ECO1_SCRIPTS := eco/first_error.tcl eco/rounds.tcl $(ECO1000_SCRIPTS) flow/top/setup.tcl $(TOP_SDC) \
+  constraints/ibwt_top.shift.sdc
+top850_eco1_env = $(top850_env) FLOW_LEVEL=top FLOW_BUILD=$(TOP850_ECO1_DIR) ECO_SDC=$(ECO_SDC) $(rev1000_libs)
+top1000_eco1_env = $(top1000_env) FLOW_BUILD=$(TOP1000_ECO1_DIR)
+
+$(eval $(call content_stamp,$(TOP850_ECO1_DIR)/stamps/first_error.sum,$(TOP850_DIR)/db/7_route.odb $(LANE850_VIEWS) \
+  $(ECO1_SCRIPTS) $(ECO_SDC),$(ECO_PERIOD)))
+$(TOP850_ECO1_DIR)/db/first_error.odb: $(TOP850_ECO1_DIR)/stamps/first_error.sum
+	$(call layout,$(top850_eco1_env) ECO_START=$(TOP850_DIR)/db/7_route.odb,eco/first_error.tcl,$(TOP850_ECO1_DIR)/logs/first_error.log)
+
+$(eval $(call content_stamp,$(TOP1000_ECO1_DIR)/stamps/first_error.sum,$(TOP1000_DIR)/db/7_route.odb $(LANE1000_VIEWS) \
+  $(ECO1_SCRIPTS) $(ECO1000_SDC),$(REV1000_PERIOD)))
+$(TOP1000_ECO1_DIR)/db/first_error.odb: $(TOP1000_ECO1_DIR)/stamps/first_error.sum
+	$(call layout,$(top1000_eco1_env) ECO_START=$(TOP1000_DIR)/db/7_route.odb,eco/first_error.tcl,$(TOP1000_ECO1_DIR)/logs/first_error.log)
+
+# Database, netlist, GDS and views of each ECO revision
+# $(1) revision (850, 1000), $(2) its lane folder, $(3) its lane views
+define eco1_revision
+$$(TOP$(1)_ECO1_DIR)/db/7_route.odb $$(TOP$(1)_ECO1_DIR)/db/final.def &: $$(TOP$(1)_ECO1_DIR)/db/first_error.odb
+	cp $$(TOP$(1)_ECO1_DIR)/db/first_error.def $$(TOP$(1)_ECO1_DIR)/db/final.def
+	cp $$(TOP$(1)_ECO1_DIR)/db/first_error.v $$(TOP$(1)_ECO1_DIR)/db/final.v
+	cp $$(TOP$(1)_ECO1_DIR)/db/first_error.odb $$(TOP$(1)_ECO1_DIR)/db/7_route.odb
+
+$$(TOP$(1)_ECO1_DIR)/final.gds: $$(TOP$(1)_ECO1_DIR)/db/final.def $(2)/final.gds $(2)/views/ibwt_lane.lef flow/top/merge_gds.py
+	python3 flow/top/merge_gds.py --def $$(TOP$(1)_ECO1_DIR)/db/final.def --tech $$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $$(addprefix --lef ,$$(TECH_LEF) $$(CELL_LEFS) $$(SLVT_LEF) $$(MACRO_LEFS) $(2)/views/ibwt_lane.lef) \
+	  $$(addprefix --gds ,$$(CELL_GDS) $$(SLVT_GDS)) --lane-gds $(2)/final.gds --out $$@ 2>&1 | tee $$(TOP$(1)_ECO1_DIR)/logs/gds.log
+
+TOP$(1)_ECO1_VIEWS := $$(TOP$(1)_ECO1_DIR)/views/ibwt_top.lef $$(addprefix $$(TOP$(1)_ECO1_DIR)/views/ibwt_top_,slow.lib typical.lib fast.lib)
+$$(TOP$(1)_ECO1_DIR)/views/ibwt_top.lef $$(TOP$(1)_ECO1_DIR)/views/ibwt_top_slow.lib &: $$(TOP$(1)_ECO1_DIR)/db/7_route.odb flow/top/views.tcl
+	$$(call layout,$$(top$(1)_eco1_env) FLOW_CORNER=slow,flow/top/views.tcl,$$(TOP$(1)_ECO1_DIR)/logs/views_slow.log)
+$$(TOP$(1)_ECO1_DIR)/views/ibwt_top_typical.lib: $$(TOP$(1)_ECO1_DIR)/db/7_route.odb flow/top/views.tcl
+	$$(call layout,$$(top$(1)_eco1_env) FLOW_CORNER=typical,flow/top/views.tcl,$$(TOP$(1)_ECO1_DIR)/logs/views_typical.log)
+$$(TOP$(1)_ECO1_DIR)/views/ibwt_top_fast.lib: $$(TOP$(1)_ECO1_DIR)/db/7_route.odb flow/top/views.tcl
+	$$(call layout,$$(top$(1)_eco1_env) FLOW_CORNER=fast,flow/top/views.tcl,$$(TOP$(1)_ECO1_DIR)/logs/views_fast.log)
+
+.PHONY: eco1-top-$(1) gds-top-$(1)-eco1 views-top-$(1)-eco1 spef-top-$(1)-eco1 signoff-top-$(1)-eco1
+eco1-top-$(1): $$(TOP$(1)_ECO1_DIR)/db/7_route.odb
+gds-top-$(1)-eco1: $$(TOP$(1)_ECO1_DIR)/final.gds
+views-top-$(1)-eco1: $$(TOP$(1)_ECO1_VIEWS)
+spef-top-$(1)-eco1: $$(TOP$(1)_ECO1_DIR)/db/7_route.odb
+	$$(call layout,$$(top$(1)_eco1_env),flow/top/spef.tcl,$$(TOP$(1)_ECO1_DIR)/logs/spef.log)
+
+# Sign-off, after the lane's run of the same revision, whose verdict the
+# levels check reads
+signoff-top-$(1)-eco1: $$(TOP$(1)_ECO1_DIR)/final.gds $$(TOP$(1)_ECO1_DIR)/db/final.def $(3) $$(ECO1_REGS) $$(ECO1_BENCH) $$(ECO1_NETLIST)
+	@mkdir -p $$(SIGNOFF_DIR)
+	flock $$(TOP_SIGNOFF_LOCK) signoff run signoff/ibwt_top-$(1)-eco1.toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) \
+	  --out $$(SIGNOFF_DIR)/ibwt_top-$(1)-eco1.full
+
+# Flat timing with the revision's four lanes
+FLAT$(1)_ECO1_DIR := $$(CHECKS_DIR)/flat_timing_$(1)_eco1
+flat$(1)_eco1_env = $$(top$(1)_eco1_env) FLOW_CHECK_DIR=$$(FLAT$(1)_ECO1_DIR) FLOW_LANE_BUILD=$(2) \
+  FLOW_EXTRA_SDC=$$(if $$(filter 1000,$(1)),$$(ECO1000_SDC),$$(ECO_SDC)) \
+  FLOW_MODE=$$(word 1,$$(subst _, ,$$(1))) FLOW_CORNER=$$(word 2,$$(subst _, ,$$(1)))
+.PHONY: flat-timing-$(1)-eco1 $$(addprefix flat-timing-$(1)-eco1-,$$(FLAT_RUNS))
+flat-timing-$(1)-eco1: $$(addprefix flat-timing-$(1)-eco1-,$$(FLAT_RUNS))
+$$(addprefix flat-timing-$(1)-eco1-,$$(FLAT_RUNS)): flat-timing-$(1)-eco1-%:
+	@rm -f $$(FLAT$(1)_ECO1_DIR)/$$*.log
+	$$(call layout,$$(call flat$(1)_eco1_env,$$*),flow/top/flat_timing.tcl,$$(FLAT$(1)_ECO1_DIR)/$$*.log)
+	@grep -q '^FLAT TIMING PASS' $$(FLAT$(1)_ECO1_DIR)/$$*.log || \
+	  { echo "flat-timing-$(1)-eco1-$$*: no pass line in $$(FLAT$(1)_ECO1_DIR)/$$*.log"; exit 1; }
+endef
+$(eval $(call eco1_revision,850,$(LANE850_DIR),$(LANE850_VIEWS)))
+$(eval $(call eco1_revision,1000,$(LANE1000_DIR),$(LANE1000_VIEWS)))
