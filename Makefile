@@ -12,6 +12,7 @@ include eco/eco_1000.mk
 include eco/eco1.mk
 include flow/handoff.mk
 include tools/flow.mk
+include tools/eco1.mk
 include tools/four_state.mk
 include tools/scan_shift.mk
 include tools/macro_watch.mk
