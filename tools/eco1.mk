@@ -20,7 +20,10 @@ equiv-eco1-unchanged: $(TOP850_DIR)/db/7_route.odb $(ECO1_NETLIST) tools/equiv.s
 	  "$(ECO1_TOP_RTL)" "$(ECO1000_SLOW_LIBS)" $(THREADS) $(ECO1_DIR)/synth/stages ibwt_lane \
 	  > $(ECO1_UNCHANGED_DIR)/equiv.log 2>&1; then \
 	  echo "equiv-eco1-unchanged: the unchanged top was proved equal to the patched RTL"; exit 1; fi
-	@grep -E 'first_error|core_rdata' $(ECO1_UNCHANGED_DIR)/equiv.log > $(ECO1_UNCHANGED_DIR)/differences.txt || \
+	@grep -q 'Verdict: NOT-EQUIVALENT' $(ECO1_UNCHANGED_DIR)/equiv.log || \
+	  { echo "equiv-eco1-unchanged: the job ended without a verdict of difference"; \
+	    tail -20 $(ECO1_UNCHANGED_DIR)/equiv.log; exit 1; }
+	@grep -E 'first_error|core_rdata|reg_rdata' $(ECO1_UNCHANGED_DIR)/equiv.log > $(ECO1_UNCHANGED_DIR)/differences.txt || \
 	  { echo "equiv-eco1-unchanged: the job failed without naming the new register or the read data"; \
 	    tail -20 $(ECO1_UNCHANGED_DIR)/equiv.log; exit 1; }
 	@echo "equiv-eco1-unchanged: the unchanged top differs from the patched RTL, as it must:"
