@@ -63,26 +63,29 @@ vt-share: $(LANE_DIR)/db/4_place.odb $(TOP_DIR)/db/4_place.odb
 ci: test-model check-designs-850 check-designs-1000 function-lane function-top place-lane check-floorplan-lane equiv-lane \
     early-lane place-top check-floorplan-top early-top vt-share four-state scan-shift-lane macro-watch
 
-# Whole sign-off of the three revisions from a clean checkout
-# The 820 MHz levels are built to GDS first. The base's sign-off runs, the
-# 850 MHz revision and the 1 GHz revision (ECO rounds, views and their sign-off
-# runs) then go side by side, and the project's own checks follow. The steps
+# Whole sign-off of the five revisions from a clean checkout
+# The 820 MHz levels are built to GDS first, with the patched copies of the
+# ECO 1 sources and their synthesis. The base's sign-off runs, the 850 MHz
+# revision and the 1 GHz revision (ECO rounds, views and their sign-off runs,
+# then the ECO 1 change on that revision's routed top and its sign-off) then go
+# side by side, and the project's own checks follow. The steps
 # run on after a failure, so that one call reports every miss, and the target
 # fails at the end if any step failed.
-SIGNOFF_BUILD_STEPS := gds-lane views-lane gds-top views-top
+SIGNOFF_BUILD_STEPS := gds-lane views-lane gds-top views-top eco1-sources synth-eco1
 SIGNOFF_BASE_STEPS := signoff-lane signoff-top
 SIGNOFF_850_STEPS := eco-lane gds-lane-850 views-lane-850 eco-top gds-top-850 views-top-850 \
-  signoff-lane-850 signoff-top-850
+  signoff-lane-850 signoff-top-850 eco1-top-850 gds-top-850-eco1 views-top-850-eco1 signoff-top-850-eco1
 SIGNOFF_1000_STEPS := eco-1000-lane gds-lane-1000 views-lane-1000 signoff-lane-1000 eco-1000-top gds-top-1000 \
-  views-top-1000 signoff-top-1000
+  views-top-1000 signoff-top-1000 eco1-top-1000 gds-top-1000-eco1 views-top-1000-eco1 signoff-top-1000-eco1
 SIGNOFF_CHECK_STEPS := check-power-sources-top spef-lane spef-top spef-lane-850 spef-top-850 \
   spef-lane-1000 spef-top-1000 flat-timing flat-timing-850 flat-timing-1000 check-eco equiv-eco equiv-eco-1000 \
   check-designs-850 check-designs-1000 analyse-1000 flat-classes-1000 scan-shift check-floorplan four-state \
-  macro-watch
+  macro-watch spef-top-850-eco1 spef-top-1000-eco1 flat-timing-850-eco1 flat-timing-1000-eco1 equiv-eco1 \
+  scan-shift-eco1 check-designs-eco1
 SIGNOFF_STREAM_LOG := $(SIGNOFF_DIR)/revision_850.log
 # A top's sign-off peaks near 20 GB. With three at once a clean run lost the
 # 1 GHz one to the kernel's out-of-memory killer. Two at once would leave too
-# little of this machine's 47 GB for the lane runs beside them, so the three
+# little of this machine's 47 GB for the lane runs beside them, so the five
 # top sign-offs take one lock in turn.
 TOP_SIGNOFF_LOCK := $(SIGNOFF_DIR)/top_signoff.lock
 SIGNOFF_STREAM_1000_LOG := $(SIGNOFF_DIR)/revision_1000.log

@@ -120,3 +120,30 @@ $$(addprefix flat-timing-$(1)-eco1-,$$(FLAT_RUNS)): flat-timing-$(1)-eco1-%:
 endef
 $(eval $(call eco1_revision,850,$(LANE850_DIR),$(LANE850_VIEWS)))
 $(eval $(call eco1_revision,1000,$(LANE1000_DIR),$(LANE1000_VIEWS)))
+
+# Scan shift through each ECO top with its revision's lanes
+# The timing ECO rounds of the lanes changed no chain, so the lane's chain
+# report is the base lane's. The 1 GHz netlists hold SLVT cells, whose models
+# come from the SLVT Liberty.
+.PHONY: scan-shift-eco1 scan-shift-850-eco1 scan-shift-1000-eco1
+scan-shift-eco1: scan-shift-850-eco1 scan-shift-1000-eco1
+scan-shift-850-eco1: $(TOP850_ECO1_DIR)/db/7_route.odb
+	$(MAKE) --no-print-directory scan-shift-top SCAN_SHIFT_DIR=$(CHECKS_DIR)/scan_shift_850_eco1 \
+	  SCAN_SHIFT_TOP_NETLIST=$(TOP850_ECO1_DIR)/db/final.v SCAN_SHIFT_LANE_NETLIST=$(LANE850_DIR)/db/final.v
+scan-shift-1000-eco1: $(TOP1000_ECO1_DIR)/db/7_route.odb
+	$(MAKE) --no-print-directory scan-shift-top SCAN_SHIFT_DIR=$(CHECKS_DIR)/scan_shift_1000_eco1 \
+	  SCAN_SHIFT_TOP_NETLIST=$(TOP1000_ECO1_DIR)/db/final.v SCAN_SHIFT_LANE_NETLIST=$(LANE1000_DIR)/db/final.v \
+	  SCAN_SHIFT_CELL_LIBS="$(strip $(call cell_libs,TT) $(call slvt_libs,TT))"
+
+# Pictures of each ECO top, whole and around the register block, with the
+# added cells marked
+ECO1_WINDOW := 395 0 440 35
+.PHONY: picture-eco1 $(foreach rev,850 1000,picture-top-$(rev)-eco1)
+picture-eco1: picture-top-850-eco1 picture-top-1000-eco1
+$(foreach rev,850 1000,picture-top-$(rev)-eco1): picture-top-%-eco1: scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(TOP$*_ECO1_DIR)/db/final.def --changed $(TOP$*_ECO1_DIR)/reports/first_error.changed.txt \
+	  $(addprefix --lef ,$(CELL_LEFS) $(SLVT_LEF) $(MACRO_LEFS) $(LANE$*_DIR)/views/ibwt_lane.lef) --mark 3 \
+	  --out $(TOP$*_ECO1_DIR)/ibwt_top_eco1.png
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(TOP$*_ECO1_DIR)/db/final.def --changed $(TOP$*_ECO1_DIR)/reports/first_error.changed.txt \
+	  $(addprefix --lef ,$(CELL_LEFS) $(SLVT_LEF) $(MACRO_LEFS) $(LANE$*_DIR)/views/ibwt_lane.lef) --mark 0.2 \
+	  --window $(ECO1_WINDOW) --out $(TOP$*_ECO1_DIR)/ibwt_top_eco1_register_block.png

@@ -38,8 +38,16 @@ set scan_link_flop {u_regs.lane_en\[3\]$_SDFFE_PP1P_}
 eco_round_read $::env(ECO_START)
 set block [ord::get_db_block]
 set db [ord::get_db]
+# Paths from the synchronized core reset, which the change taps: at 1 GHz they
+# were the top's worst before its timing rounds
+proc reset_paths {label} {
+    report_checks -path_delay max -scene func_slow -from [get_cells {u_reset.core_reset$_DFF_P_}] \
+        -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} > $::report_dir/$::round.$label.reset.txt
+}
+
 puts "Before the FIRST_ERROR change at $::env(CLK_CORE_PERIOD) ps:"
 eco_round_report before
+reset_paths before
 
 # Start database lookups
 proc start_inst {name} {
@@ -69,8 +77,10 @@ proc center {inst} {
 
 # New cells and nets
 set added_cells {}
+# A net takes its driver's name with a suffix, since the netlist may not use
+# one name for a cell and a net.
 proc new_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
     if {$net eq "NULL"} {
         fail_flow "net $name exists already"
     }
@@ -488,6 +498,7 @@ set needs [eco_needs [eco_round_report after]]
 leaf_figures $leaves after
 
 new_logic_paths after
+reset_paths after
 
 eco_round_save $round $physical_cells
 if {[llength $needs]} {

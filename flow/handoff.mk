@@ -1,6 +1,8 @@
-# Hand-off views of the three revisions
+# Hand-off views of the revisions
 # Each revision's folder holds, for the lane and the top: GDS, LEF, Liberty of
 # each corner, the final netlist, SPEF of each corner and the SDC of each mode.
+# The ECO 1 revisions change the top alone, so their folders hold the top, with
+# its DEF as well, and take the lane from the revision that they were made on.
 
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := slow typical fast
@@ -24,8 +26,8 @@ define handoff_level
 	  test -s $(HANDOFF_DIR)/$(1)/$(2)/$$file || { echo "handoff: $(1)/$(2)/$$file is missing"; exit 1; }; done
 endef
 
-.PHONY: handoff handoff-820 handoff-850 handoff-1000 handoff-sdc
-handoff: handoff-820 handoff-850 handoff-1000
+.PHONY: handoff handoff-820 handoff-850 handoff-1000 handoff-850-eco1 handoff-1000-eco1 handoff-sdc
+handoff: handoff-820 handoff-850 handoff-1000 handoff-850-eco1 handoff-1000-eco1
 
 handoff-820: gds-lane views-lane gds-top views-top
 	$(MAKE) --no-print-directory spef-lane spef-top
@@ -41,6 +43,16 @@ handoff-1000: gds-lane-1000 views-lane-1000 gds-top-1000 views-top-1000
 	$(MAKE) --no-print-directory spef-lane-1000 spef-top-1000
 	$(call handoff_level,1000,ibwt_lane,$(LANE1000_DIR),$(lane1000_env) FLOW_EXTRA_SDC=$(ECO1000_SDC))
 	$(call handoff_level,1000,ibwt_top,$(TOP1000_DIR),$(top1000_env) FLOW_EXTRA_SDC=$(ECO1000_SDC))
+
+handoff-850-eco1: gds-top-850-eco1 views-top-850-eco1
+	$(MAKE) --no-print-directory spef-top-850-eco1
+	$(call handoff_level,850_eco1,ibwt_top,$(TOP850_ECO1_DIR),$(top850_eco1_env) FLOW_EXTRA_SDC=$(ECO_SDC))
+	cp $(TOP850_ECO1_DIR)/db/final.def $(HANDOFF_DIR)/850_eco1/ibwt_top/ibwt_top.def
+
+handoff-1000-eco1: gds-top-1000-eco1 views-top-1000-eco1
+	$(MAKE) --no-print-directory spef-top-1000-eco1
+	$(call handoff_level,1000_eco1,ibwt_top,$(TOP1000_ECO1_DIR),$(top1000_eco1_env) FLOW_EXTRA_SDC=$(ECO1000_SDC))
+	cp $(TOP1000_ECO1_DIR)/db/final.def $(HANDOFF_DIR)/1000_eco1/ibwt_top/ibwt_top.def
 
 handoff-sdc:
 	$(call layout,$(HANDOFF_ENV),flow/mode_sdc.tcl,$(HANDOFF_LOG))

@@ -46,6 +46,8 @@ parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--changed", required=True)
 parser.add_argument("--mark", type=float, default=1.0)
 parser.add_argument("--width", type=int, default=900)
+parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                    help="draw only this box of the die, in um, instead of the whole die")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -125,8 +127,15 @@ for name, (color, pattern, width) in colors.items():
     props.width = width
     view.insert_layer(view.end_layers(), props)
 view.max_hier()
-view.zoom_fit()
-height = int(args.width * (y1 - y0) / (x1 - x0))
+if args.window:
+    wx0, wy0, wx1, wy1 = args.window
+    if wx1 <= wx0 or wy1 <= wy0:
+        fail("the window's second corner must lie above and right of its first")
+    view.zoom_box(db.DBox(wx0, wy0, wx1, wy1))
+    height = int(args.width * (wy1 - wy0) / (wx1 - wx0))
+else:
+    view.zoom_fit()
+    height = int(args.width * (y1 - y0) / (x1 - x0))
 view.save_image(args.out, args.width, height)
 print(f"eco_picture: {len(found)} changed cells marked, "
       f"{sum(1 for _ in top.shapes(layer['slvt']).each())} of them SLVT, in {args.out}")
