@@ -55,13 +55,15 @@ vt-share: $(LANE_DIR)/db/4_place.odb $(TOP_DIR)/db/4_place.odb
 	python3 scripts/vt_share.py --max-slvt 17 $(LANE_DIR)/db/4_place.v
 	python3 scripts/vt_share.py --max-slvt 17 $(TOP_DIR)/db/4_place.v
 
-# Continuous integration: function at both levels, the lane and top flows
-# through placement with their floorplan checks, equivalence of the placed lane,
+# Continuous integration: function at both levels and of the patched ECO 1
+# top, the lane and top flows through placement with their floorplan checks,
+# equivalence of the placed lane,
 # the early sign-off of both levels, the four-state reset check, the scan
-# shift through the routed lane, the design descriptions of the faster
+# shift through the routed lane, the design descriptions of the later
 # revisions and the lane macro monitor
-ci: test-model check-designs-850 check-designs-1000 function-lane function-top place-lane check-floorplan-lane equiv-lane \
-    early-lane place-top check-floorplan-top early-top vt-share four-state scan-shift-lane macro-watch
+ci: test-model check-designs-850 check-designs-1000 check-designs-eco1 function-lane function-top function-top-eco1 \
+    place-lane check-floorplan-lane equiv-lane early-lane place-top check-floorplan-top early-top vt-share four-state \
+    scan-shift-lane macro-watch
 
 # Whole sign-off of the five revisions from a clean checkout
 # The 820 MHz levels are built to GDS first, with the patched copies of the

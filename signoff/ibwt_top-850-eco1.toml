@@ -39,8 +39,23 @@ report = "build/signoff/ibwt_lane-850.full/report.json"
 [frozen]
 start = "build/top850/db/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the FIRST_ERROR change adds logic, so the netlist is compared with the patched RTL by equiv and not by logic; every start cell keeps its place, and the ports, pins, outline and clock tree of the routed top are kept"
-except = []
+reason = "the FIRST_ERROR change adds logic, so the netlist is compared with the patched RTL by equiv and not by logic; every start cell keeps its place, and the ports, pins, outline and clock tree of the routed top are kept. The clock tree check counts the 32 flops of the new register, which join existing leaves of clk_core, eight to a leaf, as added sinks, and they are excepted by name; no clock cell is added"
+except = ["u_regs.first_error[0]$_SDFFE_PP0P_", "u_regs.first_error[1]$_SDFFE_PP0P_",
+  "u_regs.first_error[2]$_SDFFE_PP0P_", "u_regs.first_error[3]$_SDFFE_PP0P_",
+  "u_regs.first_error[4]$_SDFFE_PP0P_", "u_regs.first_error[5]$_SDFFE_PP0P_",
+  "u_regs.first_error[6]$_SDFFE_PP0P_", "u_regs.first_error[7]$_SDFFE_PP0P_",
+  "u_regs.first_error[8]$_SDFFE_PP0P_", "u_regs.first_error[9]$_SDFFE_PP0P_",
+  "u_regs.first_error[10]$_SDFFE_PP0P_", "u_regs.first_error[11]$_SDFFE_PP0P_",
+  "u_regs.first_error[12]$_SDFFE_PP0P_", "u_regs.first_error[13]$_SDFFE_PP0P_",
+  "u_regs.first_error[14]$_SDFFE_PP0P_", "u_regs.first_error[15]$_SDFFE_PP0P_",
+  "u_regs.first_error[16]$_SDFFE_PP0P_", "u_regs.first_error[17]$_SDFFE_PP0P_",
+  "u_regs.first_error[18]$_SDFFE_PP0P_", "u_regs.first_error[19]$_SDFFE_PP0P_",
+  "u_regs.first_error[20]$_SDFFE_PP0P_", "u_regs.first_error[21]$_SDFFE_PP0P_",
+  "u_regs.first_error[22]$_SDFFE_PP0P_", "u_regs.first_error[23]$_SDFFE_PP0P_",
+  "u_regs.first_error[24]$_SDFFE_PP0P_", "u_regs.first_error[25]$_SDFFE_PP0P_",
+  "u_regs.first_error[26]$_SDFFE_PP0P_", "u_regs.first_error[27]$_SDFFE_PP0P_",
+  "u_regs.first_error[28]$_SDFFE_PP0P_", "u_regs.first_error[29]$_SDFFE_PP0P_",
+  "u_regs.first_error[30]$_SDFFE_PP0P_", "u_regs.first_error[31]$_SDFFE_PP0P_"]
 
 # The revision's own target
 [[goal]]
