@@ -147,3 +147,13 @@ $(foreach rev,850 1000,picture-top-$(rev)-eco1): picture-top-%-eco1: scripts/eco
 	$(PYTHON_EXE) scripts/eco_picture.py --def $(TOP$*_ECO1_DIR)/db/final.def --changed $(TOP$*_ECO1_DIR)/reports/first_error.changed.txt \
 	  $(addprefix --lef ,$(CELL_LEFS) $(SLVT_LEF) $(MACRO_LEFS) $(LANE$*_DIR)/views/ibwt_lane.lef) --mark 0.2 \
 	  --window $(ECO1_WINDOW) --out $(TOP$*_ECO1_DIR)/ibwt_top_eco1_register_block.png
+
+# Limits of the change against each revision's routed top: instances, area,
+# SLVT share, and every start cell, macro, pin, supply shape and clock cell in
+# place, with the new register's flops as the only new clock sinks
+.PHONY: check-eco1 check-eco1-850 check-eco1-1000
+check-eco1: check-eco1-850 check-eco1-1000
+check-eco1-850 check-eco1-1000: check-eco1-%:
+	python3 scripts/eco_check.py --start $(TOP$*_DIR)/db/final.def --round $(TOP$*_ECO1_DIR)/db/final.def \
+	  $(addprefix --lef ,$(ECO1000_LEFS) $(LANE$*_DIR)/views/ibwt_lane.lef) --new-sinks 'u_regs.first_error*' \
+	  --report $(TOP$*_ECO1_DIR)/reports/first_error.limits.txt

@@ -1,7 +1,13 @@
 #!/usr/bin/env python3
-"""Limits of a timing ECO round, from the DEF of its start and of the round."""
+"""Limits of a timing ECO round, from the DEF of its start and of the round.
+
+A functional ECO that hangs new registers on existing clock nets names them
+with --new-sinks. Such sinks are counted apart, and a clock net that gains only
+those still counts as unchanged.
+"""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -105,10 +111,12 @@ def read_def(path):
         start = text.find("+")
         grid[words[0]] = text[start:] if start >= 0 else ""
 
-    # Connections of the clock nets
+    # Connections of the clock nets, and each net's whole statement
     clock_nets = {}
+    nets = {}
     for words in statements(sections["NETS"]):
         text = " ".join(words)
+        nets[words[0]] = text
         if "+ USE CLOCK" not in text:
             continue
         head = text.split("+")[0]
@@ -117,7 +125,7 @@ def read_def(path):
     if not clock_nets:
         fail(f"{path} marks no net as a clock net")
     return {"die": die[0], "rows": rows, "components": components, "pins": pins,
-            "grid": grid, "clock_nets": clock_nets}
+            "grid": grid, "clock_nets": clock_nets, "nets": nets}
 
 
 def is_fill(master):
@@ -152,6 +160,7 @@ def main():
     parser.add_argument("--start", required=True, help="DEF of the signed-off database")
     parser.add_argument("--round", required=True, help="DEF of the round's database")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--new-sinks", help="instance pattern of new registers that may join clock nets")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -205,8 +214,22 @@ def main():
     tree_after = clock_cells(after, masters)
     tree_changed = sorted(name for name in set(tree_before) | set(tree_after)
                           if tree_before.get(name) != tree_after.get(name))
-    sinks_changed = sorted(name for name in set(start["clock_nets"]) | set(after["clock_nets"])
-                           if start["clock_nets"].get(name) != after["clock_nets"].get(name))
+    sinks_changed = []
+    new_sinks = []
+    for name in sorted(set(start["clock_nets"]) | set(after["clock_nets"])):
+        old_pairs = start["clock_nets"].get(name, frozenset())
+        new_pairs = after["clock_nets"].get(name, frozenset())
+        if old_pairs == new_pairs:
+            continue
+        joined = new_pairs - old_pairs
+        if (args.new_sinks and name in start["clock_nets"] and old_pairs <= new_pairs
+                and all(fnmatch.fnmatchcase(inst, args.new_sinks) for inst, _ in joined)):
+            new_sinks.extend(sorted(joined))
+        else:
+            sinks_changed.append(name)
+    rerouted = sorted(name for name in after["nets"]
+                      if name in start["nets"] and start["nets"][name] != after["nets"][name])
+    new_nets = sorted(set(after["nets"]) - set(start["nets"]))
     taps_moved = [name for name in standard if before_cells[name][0].startswith(TAP_PREFIX)
                   and after_cells.get(name) != before_cells[name]]
 
@@ -229,6 +252,9 @@ def main():
         ("supply nets with changed shapes", f"{len(grid_changed)} of {len(start['grid'])}", not grid_changed),
         ("clock tree cells changed", f"{len(tree_changed)} of {len(tree_before)}", not tree_changed and tree_before != {}),
         ("clock nets with changed pins", f"{len(sinks_changed)} of {len(start['clock_nets'])}", not sinks_changed),
+        ("new registers on clock nets", f"{len(new_sinks)}", None),
+        ("nets routed again", f"{len(rerouted)} of {len(start['nets'])}", None),
+        ("nets added", f"{len(new_nets)}", None),
     ]
     lines = [f"ECO round limits: {args.round} against {args.start}"]
     failed = []
