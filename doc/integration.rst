@@ -6,8 +6,9 @@ Fluorite-IBWT is delivered as one hard block, ``ibwt_top``, with an L-shaped
 outline in a 638.496 x 395.280 um box. The notch at the northeast corner,
 255.420 x 177.930 um, is left for the host DMA block (R10). Inside are the top
 logic, eight output buffers and four copies of the hardened lane ``ibwt_lane``.
-The block comes in three revisions with the same outline and pins, the base at
-820 MHz and ECO revisions at 850 MHz and at 1 GHz. The ports and registers are
+The block comes in five revisions with the same outline and pins: the base at
+820 MHz, timing ECO revisions at 850 MHz and at 1 GHz, and the functional
+ECO 1 revision of each of those two, which adds the FIRST_ERROR register. The ports and registers are
 specified in *Fluorite-IBWT port and register specification*, and the design,
 floorplan and budgets in *Fluorite-IBWT design specification*. These notes
 cover what the chip around the block has to provide. Measured figures and the
@@ -168,18 +169,23 @@ Hand-off views
 ==============
 
 The views are built from a clean checkout, and none is committed.
-``make handoff`` builds the three revisions, and ``make handoff-820``,
-``make handoff-850`` or ``make handoff-1000`` builds one:
+``make handoff`` builds the five revisions, and ``make handoff-820``,
+``make handoff-850``, ``make handoff-1000``, ``make handoff-850-eco1`` or
+``make handoff-1000-eco1`` builds one:
 
-========  ========================  ===============  ========================
-revision  ``clk_core``              target           folder
-========  ========================  ===============  ========================
-base      820 MHz (1,219.5 ps)      ``handoff-820``  ``build/handoff/820/``
-ECO       850 MHz (1,176 ps)        ``handoff-850``  ``build/handoff/850/``
-ECO       1 GHz (1,000 ps)          ``handoff-1000`` ``build/handoff/1000/``
-========  ========================  ===============  ========================
+=========  ======================  =========================  ============================
+revision   ``clk_core``            target                     folder
+=========  ======================  =========================  ============================
+base       820 MHz (1,219.5 ps)    ``handoff-820``            ``build/handoff/820/``
+ECO        850 MHz (1,176 ps)      ``handoff-850``            ``build/handoff/850/``
+ECO        1 GHz (1,000 ps)        ``handoff-1000``           ``build/handoff/1000/``
+ECO 1      850 MHz (1,176 ps)      ``handoff-850-eco1``       ``build/handoff/850_eco1/``
+ECO 1      1 GHz (1,000 ps)        ``handoff-1000-eco1``      ``build/handoff/1000_eco1/``
+=========  ======================  =========================  ============================
 
-Each folder holds ``ibwt_top/`` for the block and ``ibwt_lane/`` for the lane.
+Each folder holds ``ibwt_top/`` for the block and ``ibwt_lane/`` for the lane,
+except the ECO 1 folders, which hold ``ibwt_top/`` alone (section
+"Functional ECO 1").
 Both hold the views below, where ``NAME`` is the folder's name:
 
 =========  ===============================================  ============================
@@ -228,6 +234,23 @@ netlists hold SLVT cells (10 in the lane, 84 in the top), so the chip's
 timing, power and physical views must include the kit's SLVT libraries and
 LEF beside the LVT and RVT ones. No cell was added or moved: the changes are
 Vt swaps and a few in-place upsizings.
+
+
+Functional ECO 1
+================
+
+The ECO 1 revisions add the read-only FIRST_ERROR register at ``0x18``
+(*Fluorite-IBWT port and register specification*, "Revisions"). The change
+was made by script on the routed 850 MHz and 1 GHz tops (``runs/eco1.rst``):
+162 cells added in the register block, no start cell moved or resized, the
+lanes, ports, pins, outline, macros and power grid unchanged. An integrator
+that takes an ECO 1 revision takes the top from ``build/handoff/850_eco1/``
+or ``build/handoff/1000_eco1/`` (GDS with the lanes merged in, LEF, Liberty,
+netlist ``ibwt_top.v``, SPEF, SDC and DEF), and the lane's views from the
+revision it was made on (``build/handoff/850/ibwt_lane/`` or
+``build/handoff/1000/ibwt_lane/``), since the lanes are those revisions' own.
+The top's LEF and pins are the same as before, so the chip floorplan stays as
+it is. Software that reads ``0x18`` on a release 1.1 revision gets 0.
 
 
 What was not run
