@@ -91,9 +91,11 @@ SIGNOFF_STREAM_LOG := $(SIGNOFF_DIR)/revision_850.log
 # top sign-offs take one lock in turn.
 TOP_SIGNOFF_LOCK := $(SIGNOFF_DIR)/top_signoff.lock
 SIGNOFF_STREAM_1000_LOG := $(SIGNOFF_DIR)/revision_1000.log
-# Once built, the 820 MHz databases are taken as they are, so that the three
-# streams never check the same stages at once.
-SIGNOFF_BUILT := $(addprefix -o ,$(LANE_DIR)/db/final.odb $(TOP_DIR)/db/7_route.odb $(TOP_DIR)/db/final.def)
+# Once built, the 820 MHz databases and the ECO 1 sources and synthesis are
+# taken as they are, so that the three streams never check the same stages or
+# stamps at once.
+SIGNOFF_BUILT := $(addprefix -o ,$(LANE_DIR)/db/final.odb $(TOP_DIR)/db/7_route.odb $(TOP_DIR)/db/final.def \
+  $(ECO1_REGS) $(ECO1_BENCH) $(ECO1_NETLIST))
 # $(1) revision, $(2) steps, $(3) log: a stream that runs its steps one after
 # another in the background and ends its log with the steps that failed
 define signoff_stream
