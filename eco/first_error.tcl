@@ -343,10 +343,11 @@ set change {
 
     # Scan enable tap
     # The new flops take scan_en through one buffer on the scan enable net of the
-    # flop that they are stitched in ahead of.
+    # flop that they are stitched in ahead of. A BUFx2 there left 314 ps of slew
+    # at the far SE pins against the 320 ps limit, so the buffer is a BUFx4.
     set link_flop [start_inst $scan_link_flop]
     set scan_enable [new_net eco1_scan_enable]
-    new_cell eco1_scan_enable BUFx2_ASAP7_75t_R [center $link_flop] [list A [pin_net $link_flop SE] Y $scan_enable]
+    new_cell eco1_scan_enable BUFx4_ASAP7_75t_R [center $link_flop] [list A [pin_net $link_flop SE] Y $scan_enable]
 
     # Register bits and read path
     # Each flop goes beside the PAGES_IN bit that it copies, and each read gate
