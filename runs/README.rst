@@ -33,7 +33,13 @@ again byte for byte, and R29 to R34 added the rows of the 1 GHz revision.
 R35 to R40 are the whole run of ``make signoff`` on a clean clone of 0a95b8f
 (191 minutes), all six configurations in one pass with the top sign-offs in
 turn; they repeated every figure of R29 to R34 and wrote ``signoff.csv`` again
-byte for byte.
+byte for byte. Rows marked ECO 1 are the FIRST_ERROR revisions
+(``eco1.rst``): R41 and R42 give the change's own timing on extracted wires,
+R43 the function part of CI on a clean clone of 54a04b2, R44 the first sign-off
+of the 850 MHz ECO 1 top (BUFx2 scan enable tap, failed on a stale lane report
+and a missing record row), R45 and R47 the lane runs read by the levels checks,
+and R46 (850 MHz) and R48 (1 GHz) the ECO 1 sign-offs with ``--record``, all from the working
+tree of 0e11ea1.
 
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================
 run    level  commit    stage reached   WNS     TNS       hold    overflow   DRC    cell area um2   record
@@ -78,4 +84,12 @@ R37    lane   0a95b8f   sign-off 850    +125.4  0         +15.0   n/a        0  
 R38    top    0a95b8f   sign-off 850    +71.4   0         +7.6    n/a        0      1,812           ``closure.rst``
 R39    lane   0a95b8f   sign-off 1000   +27.5   0         +15.2   n/a        0      4,682           ``closure.rst``
 R40    top    0a95b8f   sign-off 1000   +36.4   0         +7.6    n/a        0      1,812           ``closure.rst``
+R41    top    0e11ea1   ECO 1 850       +62.4   0         +7.9    n/a        0      1,839           ``eco1.rst``
+R42    top    0e11ea1   ECO 1 1000      +26.6   0         +7.9    n/a        0      1,839           ``eco1.rst``
+R43    top    54a04b2   function ECO 1  n/a     n/a       n/a     n/a        n/a    n/a             ``eco1.rst``
+R44    top    7a5861a   sign-off E1     +73.7   0         +7.6    n/a        0      1,839           ``eco1.rst``
+R45    lane   0e11ea1   sign-off 850    +125.4  0         +15.0   n/a        0      4,682           ``eco1.rst``
+R46    top    0e11ea1   sign-off E1     +73.5   0         +7.6    n/a        0      1,839           ``eco1.rst``
+R47    lane   0e11ea1   sign-off 1000   +27.5   0         +15.2   n/a        0      4,682           ``eco1.rst``
+R48    top    0e11ea1   sign-off E1     +35.6   0         +7.6    n/a        0      1,839           ``eco1.rst``
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================

@@ -66,6 +66,20 @@ ibwt_top-1000,setup_slack_ns,0.036378
 ibwt_top-1000,synth_cells,7303
 ibwt_top-1000,timed_endpoints,11450
 ibwt_top-1000,wire_length_um,458460
+ibwt_top-1000-eco1,bench_bytes_per_kcycle,3443
+ibwt_top-1000-eco1,cell_area_um2,1839.41
+ibwt_top-1000-eco1,core_area_um2,141916
+ibwt_top-1000-eco1,die_area_um2,252385
+ibwt_top-1000-eco1,excepted_endpoints,222
+ibwt_top-1000-eco1,exceptions,12
+ibwt_top-1000-eco1,hold_slack_ns,0.007612
+ibwt_top-1000-eco1,max_delays_ns,2.2195
+ibwt_top-1000-eco1,period_ns,1
+ibwt_top-1000-eco1,power_mw,456.006
+ibwt_top-1000-eco1,setup_slack_ns,0.035602
+ibwt_top-1000-eco1,synth_cells,7398
+ibwt_top-1000-eco1,timed_endpoints,11578
+ibwt_top-1000-eco1,wire_length_um,459577
 ibwt_top-850,bench_bytes_per_kcycle,3443
 ibwt_top-850,cell_area_um2,1812.37
 ibwt_top-850,core_area_um2,141916
@@ -80,3 +94,17 @@ ibwt_top-850,setup_slack_ns,0.071423
 ibwt_top-850,synth_cells,7303
 ibwt_top-850,timed_endpoints,11450
 ibwt_top-850,wire_length_um,458449
+ibwt_top-850-eco1,bench_bytes_per_kcycle,3443
+ibwt_top-850-eco1,cell_area_um2,1839.41
+ibwt_top-850-eco1,core_area_um2,141916
+ibwt_top-850-eco1,die_area_um2,252385
+ibwt_top-850-eco1,excepted_endpoints,222
+ibwt_top-850-eco1,exceptions,12
+ibwt_top-850-eco1,hold_slack_ns,0.007623
+ibwt_top-850-eco1,max_delays_ns,2.3955
+ibwt_top-850-eco1,period_ns,1.176
+ibwt_top-850-eco1,power_mw,397.232
+ibwt_top-850-eco1,setup_slack_ns,0.073533
+ibwt_top-850-eco1,synth_cells,7398
+ibwt_top-850-eco1,timed_endpoints,11578
+ibwt_top-850-eco1,wire_length_um,459568

@@ -7,8 +7,10 @@ order, on another. The top level (`ibwt_top`) hands whole pages to four
 identical lane partitions (`ibwt_lane`), each of which counts, scatters and
 walks the four blocks of a page. The block is built in ASAP7 with 92 SRAM
 macros for 820 MHz, and raised to 850 MHz and, as a third revision, to 1 GHz
-by timing ECOs on the routed databases. It is not signed off: every revision
-ends SIGNOFF OPEN at every level, on the items under Status.
+by timing ECOs on the routed databases. A functional ECO then added the
+FIRST_ERROR register to the routed 850 MHz and 1 GHz tops, which gives two
+more revisions, 850 MHz ECO 1 and 1 GHz ECO 1. It is not signed off: every
+revision ends SIGNOFF OPEN at every level, on the items under Status.
 
 ![Routed top](doc/images/ibwt_top_route.png)
 
@@ -20,7 +22,13 @@ are made by `make picture-lane picture-top`. R17 to R24 judged the same
 databases as R4 and R10, at the base and 850 MHz revisions. The 1 GHz
 revision's changed cells are marked in
 [doc/images/ibwt_lane_eco_1000.png](doc/images/ibwt_lane_eco_1000.png) and
-[doc/images/ibwt_top_eco_1000.png](doc/images/ibwt_top_eco_1000.png).*
+[doc/images/ibwt_top_eco_1000.png](doc/images/ibwt_top_eco_1000.png), and the
+cells added by ECO 1 in
+[doc/images/ibwt_top_eco1_1000.png](doc/images/ibwt_top_eco1_1000.png),
+[doc/images/ibwt_top_eco1_850.png](doc/images/ibwt_top_eco1_850.png) and, around
+the register block,
+[doc/images/ibwt_top_eco1_register_block.png](doc/images/ibwt_top_eco1_register_block.png)
+(`make picture-eco1`).*
 
 ## Targets and results
 
@@ -58,6 +66,24 @@ views and are estimates.
 | GDS | the same database always gives the same file | lane and top reproducible (no header time stamps) | same | same | two builds each, see [runs/eco_1000.rst](runs/eco_1000.rst) |
 | sign-off | SIGNOFF PASS at every level | not signed off: lane OPEN (mutants), top OPEN (levels) | not signed off: lane OPEN (mutants, frozen), top OPEN (frozen, levels) | not signed off: lane OPEN (mutants), top OPEN (levels) | R29 to R34 at ecf2e1d |
 
+The two ECO 1 revisions (FIRST_ERROR register, [runs/eco1.rst](runs/eco1.rst))
+were judged by their own sign-off runs R46 and R48 from the working tree of
+0e11ea1, not yet by a whole clean run:
+
+| target | specification | 850 MHz ECO 1 | 1 GHz ECO 1 | run, commit |
+|---|---|---|---|---|
+| core clock | the revision's period | top setup +73.5 ps | top setup +35.6 ps | R46, R48 at 0e11ea1 |
+| hold | no negative slack | +7.6 ps | +7.6 ps | R46, R48 |
+| flat timing, both modes | no negative slack | setup +70.0 ps, hold +7.9 ps | setup +19.1 ps, hold +7.9 ps | `make flat-timing-850-eco1`, `-1000-eco1` at 0e11ea1 |
+| change limits | at most 5% of instances and 2% of cell area | 162 cells added (1.11%), 27.05 um2 (1.49%), no start cell moved or resized | the same | `make check-eco1` at 0e11ea1 |
+| equivalence | the ECO netlist equal to the patched RTL | EQUIVALENT; the unchanged top NOT-EQUIVALENT at `reg_rdata` | EQUIVALENT | `make equiv-eco1` at 0e11ea1 |
+| frozen layout | ports, clock tree, placement, pins and outline kept | passed (32 new flops excepted by name) | passed | R46, R48 |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 18 of 20; 100% and 100% | 29 of 30, 18 of 20; 100% and 100% | R46, R48 |
+| top power, IR drop | estimate; 2% top | 397.2 mW, 1.58% | 456.0 mW, 1.81% | R46, R48 |
+| DRC, LVS | clean | clean | clean | R46, R48 |
+| scan | chains shifted through the final netlists | chain 0 3,150 flops (was 3,118), all shifted | the same | `make scan-shift-eco1` at 0e11ea1 |
+| sign-off | SIGNOFF PASS | not signed off: OPEN (levels) | not signed off: OPEN (levels) | R46, R48 |
+
 ## Status
 
 No level of any revision is signed off. Every check of the six sign-off runs
@@ -90,7 +116,15 @@ passed except these, each listed in [signoff/pending](signoff/pending):
 
 Open at each level: 820 MHz lane (mutants), 820 MHz top (levels); 850 MHz lane
 (mutants, frozen), 850 MHz top (frozen, levels); 1 GHz lane (mutants), 1 GHz
-top (levels). Timing, IR drop, DRC, LVS and every other check pass at all six.
+top (levels); 850 MHz ECO 1 top and 1 GHz ECO 1 top (levels). Timing, IR drop,
+DRC, LVS and every other check pass at all eight.
+
+Open for the ECO 1 revisions: the whole `make signoff` of all eight
+configurations from a clean clone, with its time, has not run (about five
+hours with the five top sign-offs in turn), so release 1.2 is not marked, and
+the ECO 1 hand-off targets were not run. A clean clone of 0e11ea1 rebuilt every
+database in 10 minutes, with the release 1.1 databases at the SHA-256 of R35 to
+R40.
 
 Closed: the specification and reference model, the RTL (frozen at 15fc58f),
 the self-checking testbench, both levels at 820 MHz to GDS with positive slack
@@ -116,18 +150,28 @@ top sign-offs now take one lock in turn (b00323a for the two revisions,
 six configurations and every own check in one pass in 191 minutes (15:11 to
 18:22), exit 0 ([runs/closure.rst](runs/closure.rst)).
 
-## Release 1.1
+## Releases
 
-Release 1.1 is commit ecf2e1d, tagged `v1.1`, whose files gave every figure
-in the table above in R29 to R34. It delivers the three revisions, not signed
-off, with the open items listed under Status: the lane's mutant score at every
-revision, the top's levels check that waits on it, and at 850 MHz the frozen
-check that cannot judge a round that changed nothing. Later commits add
-records and documents, and make `make signoff` run the base top's sign-off
-under the same lock as the revisions' (0a95b8f, whose whole run R35 to R40
-repeated every figure of the release).
+Each release is named by the commit whose files gave its figures. The
+repository carries no tags.
 
-Release 1.0 is commit 13619c5, tagged `v1.0` (820 and 850 MHz, R17 to R20).
+Release 1.2 is not marked yet. It is to deliver the two ECO 1 revisions beside
+the three of release 1.1, and it waits on the whole `make signoff` of all
+eight configurations from a clean clone, which has not run (see Status).
+
+Release 1.1 is commit ecf2e1d, whose files gave every figure of the 820 MHz,
+850 MHz and 1 GHz columns above in R29 to R34. It delivers the three
+revisions, not signed off, with the open items listed under Status: the lane's
+mutant score at every revision, the top's levels check that waits on it, and
+at 850 MHz the frozen check that cannot judge a round that changed nothing.
+Later commits add records and documents, make `make signoff` run the base
+top's sign-off under the same lock as the revisions' (0a95b8f, whose whole run
+R35 to R40 repeated every figure of the release), and add the ECO 1 revisions,
+which leave the release 1.1 databases unchanged: a clean clone of 7a5861a
+rebuilt the final DEF, netlist and GDS of both levels of all three to the
+same SHA-256 as R35 to R40.
+
+Release 1.0 is commit 13619c5 (820 and 850 MHz, R17 to R20).
 
 ## Layout of the repository
 
@@ -139,7 +183,7 @@ Release 1.0 is commit 13619c5, tagged `v1.0` (820 and 850 MHz, R17 to R20).
 | `constraints/` | SDC for the functional and shift modes of each level, and the 850 MHz and 1 GHz additions |
 | `flow/` | the Tcl flow: library, and the stages of each level |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `eco/` | the timing ECO rounds to 850 MHz and to 1 GHz, their analysis scripts and make includes |
+| `eco/` | the timing ECO rounds to 850 MHz and to 1 GHz, their analysis scripts, the ECO 1 script and the RTL and bench patches that make applies to copies, and make includes |
 | `scripts/` | the project's own checks (floorplan and scan targets, Vt share, scan chain trace, ECO limits, macro monitor generator) |
 | `signoff/`, `designs/` | sign-off configurations and design descriptions |
 | `doc/` | specification, interface, design review and integration notes |
@@ -156,11 +200,11 @@ and equivalence, plus OpenROAD, Verilator, Python 3 and GNU make. Only a
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-tests, bench, coverage and mutants at both levels, the lane to GDS and its views, both flows through placement with their floorplan checks, equivalence of the placed lane, early sign-off of both levels, Vt share, the four-state reset check, the scan shift through the routed lane, the 850 MHz and 1 GHz design descriptions and the macro monitor |
+| `make ci` | the test command: model self-tests, bench, coverage and mutants at both levels and of the patched ECO 1 top, the lane to GDS and its views, both flows through placement with their floorplan checks, equivalence of the placed lane, early sign-off of both levels, Vt share, the four-state reset check, the scan shift through the routed lane, the later revisions' design descriptions and the macro monitor |
 | `make place-lane`, `make place-top` | synthesis, floorplan, power grid, scan swap and placement of one level |
 | `make gds-lane`, `make gds-top` | each level through clock tree, routing and fill to GDS |
 | `make views-lane`, `make views-top`, `make spef-lane`, `make spef-top` | LEF and Liberty for each corner of both levels, and SPEF of both levels |
-| `make signoff` | both levels from a clean checkout to GDS, the ECO rounds, the whole sign-off of the three revisions at both levels, and the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both levels from a clean checkout to GDS, the ECO rounds and the ECO 1 change, the whole sign-off of the five revisions (eight configurations), and the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make eco-lane`, `make eco-top` | ECO round 1 of each level at 850 MHz on a copy of the routed 820 MHz database |
 | `make check-eco`, `make equiv-eco` | the limits of each ECO round against its start, and its equivalence with the RTL |
 | `make signoff-lane-850`, `make signoff-top-850` | the sign-off of the 850 MHz revision |
@@ -169,7 +213,11 @@ and equivalence, plus OpenROAD, Verilator, Python 3 and GNU make. Only a
 | `make check-eco-1000`, `make equiv-eco-1000` | the limits of each 1 GHz round and of the revision, and each round's equivalence with the RTL (`make check-eco` covers both revisions) |
 | `make signoff-lane-1000`, `make signoff-top-1000` | the sign-off of the 1 GHz revision |
 | `make flat-classes-1000`, `make excerpts-1000`, `make picture-lane-1000`, `make picture-top-1000` | flat timing by path class before and after each round, the worst paths before and after, and the layouts with the changed cells marked |
-| `make handoff`, `make handoff-820`, `make handoff-850`, `make handoff-1000` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels for one or all revisions, under `build/handoff/` |
+| `make eco1-sources`, `make synth-eco1` | the patched copies of the RTL and bench under `build/eco1/src/`, and the synthesis of the patched top |
+| `make eco1-top-850`, `make eco1-top-1000` | the ECO 1 change on the routed 850 MHz and 1 GHz tops (`eco/first_error.tcl`) |
+| `make check-eco1`, `make equiv-eco1`, `make scan-shift-eco1`, `make flat-timing-850-eco1`, `make flat-timing-1000-eco1` | the change's limits against each routed top, equivalence with the patched RTL (and the unchanged top's seen difference), scan shift and flat timing of both ECO 1 tops |
+| `make function-top-eco1`, `make signoff-top-850-eco1`, `make signoff-top-1000-eco1` | bench, coverage and mutants of the patched top, and the sign-off of each ECO 1 top |
+| `make handoff`, `make handoff-820`, `make handoff-850`, `make handoff-1000`, `make handoff-850-eco1`, `make handoff-1000-eco1` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels for one or all revisions (the ECO 1 tops with their DEF), under `build/handoff/` |
 | `make macro-watch` | the top testbench with a monitor of every lane macro's enables |
 | `make flat-timing`, `make flat-timing-850`, `make flat-timing-1000` | flat timing of the routed top with its four lanes, in both modes at the slow and fast corners, at each revision's period |
 | `make scan-shift` | a pattern shifted through every chain of the routed lane and top netlists |
