@@ -39,7 +39,11 @@ R43 the function part of CI on a clean clone of 54a04b2, R44 the first sign-off
 of the 850 MHz ECO 1 top (BUFx2 scan enable tap, failed on a stale lane report
 and a missing record row), R45 and R47 the lane runs read by the levels checks,
 and R46 (850 MHz) and R48 (1 GHz) the ECO 1 sign-offs with ``--record``, all from the working
-tree of 0e11ea1.
+tree of 0e11ea1. R49 to R56 are the whole run of ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of fc23cb0 (288 minutes), all
+eight configurations in one pass with the five top sign-offs in turn; they
+repeated every figure of R35 to R40 and of R46 and R48, and their databases
+have the SHA-256 in ``sha256_fc23cb0.txt`` (``eco1.rst``, section 9).
 
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================
 run    level  commit    stage reached   WNS     TNS       hold    overflow   DRC    cell area um2   record
@@ -92,4 +96,12 @@ R45    lane   0e11ea1   sign-off 850    +125.4  0         +15.0   n/a        0  
 R46    top    0e11ea1   sign-off E1     +73.5   0         +7.6    n/a        0      1,839           ``eco1.rst``
 R47    lane   0e11ea1   sign-off 1000   +27.5   0         +15.2   n/a        0      4,682           ``eco1.rst``
 R48    top    0e11ea1   sign-off E1     +35.6   0         +7.6    n/a        0      1,839           ``eco1.rst``
+R49    lane   fc23cb0   sign-off        +168.9  0         +15.0   n/a        0      4,682           ``eco1.rst``
+R50    top    fc23cb0   sign-off        +113.2  0         +7.6    n/a        0      1,812           ``eco1.rst``
+R51    lane   fc23cb0   sign-off 850    +125.4  0         +15.0   n/a        0      4,682           ``eco1.rst``
+R52    top    fc23cb0   sign-off 850    +71.4   0         +7.6    n/a        0      1,812           ``eco1.rst``
+R53    lane   fc23cb0   sign-off 1000   +27.5   0         +15.2   n/a        0      4,682           ``eco1.rst``
+R54    top    fc23cb0   sign-off 1000   +36.4   0         +7.6    n/a        0      1,812           ``eco1.rst``
+R55    top    fc23cb0   sign-off E1     +73.5   0         +7.6    n/a        0      1,839           ``eco1.rst``
+R56    top    fc23cb0   sign-off E1     +35.6   0         +7.6    n/a        0      1,839           ``eco1.rst``
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================

@@ -1,4 +1,4 @@
-Functional ECO 1: the FIRST_ERROR register (R41 to R45)
+Functional ECO 1: the FIRST_ERROR register (R41 to R56)
 =======================================================
 
 The accelerator's driver asked for the number of the first flagged page, so
@@ -93,7 +93,16 @@ the same four as the 850 MHz revision's run, none in the new logic. Its draw
 put no mutant into the FIRST_ERROR logic, so the score says nothing about the
 new register; the hand mutants above do. Not tested: the number's wrap at
 2^32, timed pushes of short or long pages and a core reset in the cycle of a
-capture, and a gate-level run of the patched bench.
+capture.
+
+The patched bench did run at gate level, inside the sign-off's ``gatesim``
+check, which an earlier version of this record missed: each of the twelve runs
+on ``files.synth`` and on the routed ECO netlist of the top (flattened, with
+the four lanes from their RTL), from three random starts and from all ones,
+passed at both revisions in R46 and R48 (whose only open check was
+``levels``), and with 24 of 24 items in R55 and R56 (section 9). Its build names ``build/eco1/src/tb/ibwt_tb.sv`` and
+``build/eco1/src/rtl/top/ibwt_regs.v``, and the flattened netlist holds the
+``first_error`` flops.
 
 3. The netlist change
 ---------------------
@@ -357,16 +366,94 @@ the 820 MHz, 850 MHz and 1 GHz revisions have the SHA-256 of R35 to R40
 GDS ``a4d664e9...``, ``143486a9...``, ``00cb9a4a...``, ``2345d77e...``), and
 the ECO 1 tops the same bytes as the working build that R46 and R48 judged
 (850 MHz DEF ``5ab01262...``, netlist ``b3f8eb3b...``, GDS ``4b5c37e0...``;
-1 GHz ``42cf9235...``, ``0330914e...``, ``2abad7cf...``). The sign-offs of the
-release 1.1 configurations were not run again.
+1 GHz ``42cf9235...``, ``0330914e...``, ``2abad7cf...``). That rebuild ran no
+sign-off; the whole run of section 9 did.
 
-9. What is open
----------------
+9. Whole run of the eight configurations (R49 to R56)
+-----------------------------------------------------
 
-- The whole ``make signoff SIGNOFF_FLAGS=--record`` of all eight
-  configurations from a clean clone, with its time, has not run. With five top
-  sign-offs in turn under the lock, each about 50 minutes here, it needs about
-  five hours and did not fit beside the work above.
-- Release 1.2 is therefore not marked.
-- ``make handoff-850-eco1`` and ``make handoff-1000-eco1`` were not run.
-- The lane's mutant score and the levels checks stay open as before.
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of fc23cb0 with an
+empty HOME and an empty build folder from 03:21:48 to 08:09:46 (288 minutes) on
+2026-12-24, and ended ``make signoff: every step passed`` (exit 0). The final
+databases of the three release 1.1 revisions were written by 03:46 and each ECO
+1 top within a minute of the end of its revision's top sign-off (05:33 and
+06:25). The three lane sign-offs ended by 03:45. The five top sign-offs took
+the lock one after another, each 49 to 57 minutes: base 03:43 to 04:35, 850 MHz
+to 05:32, 1 GHz to 06:24, 850 MHz ECO 1 to 07:13, and 1 GHz ECO 1 to 08:01. The
+project's own checks followed (08:01 to 08:10: parasitics of every level, flat
+timing of the five revisions, the ECO limits and equivalence of every round and
+of ECO 1 (with the expected NOT-EQUIVALENT of the unchanged top at
+``reg_rdata[0]``), the scan shift through every final netlist, the design
+descriptions, the floorplan, four-state and macro monitor checks; each passed).
+A CI run of b76ce8d shared the machine from 06:24 to 06:41. Verdicts::
+
+    SIGNOFF OPEN ibwt_lane (not signed off): 26 passed; open: mutants
+    SIGNOFF OPEN ibwt_top (not signed off): 27 passed; open: levels
+    SIGNOFF OPEN ibwt_lane-850 (not signed off): 26 passed; open: mutants, frozen
+    SIGNOFF OPEN ibwt_top-850 (not signed off): 27 passed; open: frozen, levels
+    SIGNOFF OPEN ibwt_top-850-eco1 (not signed off): 28 passed; open: levels
+    SIGNOFF OPEN ibwt_lane-1000 (not signed off): 27 passed; open: mutants
+    SIGNOFF OPEN ibwt_top-1000 (not signed off): 28 passed; open: levels
+    SIGNOFF OPEN ibwt_top-1000-eco1 (not signed off): 28 passed; open: levels
+
+These are R49 (lane), R50 (top), R51 (lane, 850 MHz), R52 (top, 850 MHz), R53
+(lane, 1 GHz), R54 (top, 1 GHz), R55 (top, 850 MHz ECO 1) and R56 (top, 1 GHz
+ECO 1). Figures:
+
+=====  ==================  =======  ======  =========  =====  =================  ========
+run    configuration       setup    hold    power      IR     mutants (control)  earlier
+=====  ==================  =======  ======  =========  =====  =================  ========
+R49    ibwt_lane           +168.9   +15.0   85.8 mW    0.50%  25/30 (19/20)      R35
+R50    ibwt_top            +113.2   +7.6    396.5 mW   1.58%  28/30 (18/20)      R36
+R51    ibwt_lane-850       +125.4   +15.0   88.0 mW    0.52%  25/30 (19/20)      R37
+R52    ibwt_top-850        +71.4    +7.6    397.2 mW   1.58%  28/30 (18/20)      R38
+R53    ibwt_lane-1000      +27.5    +15.2   103.05 mW  0.61%  25/30 (19/20)      R39
+R54    ibwt_top-1000       +36.4    +7.6    456.0 mW   1.81%  29/30 (18/20)      R40
+R55    ibwt_top-850-eco1   +73.5    +7.6    397.2 mW   1.58%  28/30 (18/20)      R46
+R56    ibwt_top-1000-eco1  +35.6    +7.6    456.0 mW   1.81%  29/30 (18/20)      R48
+=====  ==================  =======  ======  =========  =====  =================  ========
+
+Setup (ps) is func at the slow corner, hold (ps) at the fast corner. Lines and
+branches are 100% at every level, DRC and LVS clean, and cell area 4,682 um2
+in each lane, 1,812.4 um2 in each release 1.1 top and 1,839.4 um2 in each
+ECO 1 top. The ECO 1 tops pass 28 checks here against 29 in R46 and R48: the
+difference is ``lock``, which passed in the working tree and reads N/A in a
+clean clone, where it finds no locked limits to compare. Their ``frozen``
+check passed (7 of 7 items) and ``gatesim`` 24 of 24 items.
+
+Every figure and verdict of the release 1.1 configurations equals R35 to R40,
+and those of the ECO 1 tops equal R46 and R48. The tool rows of
+``signoff/pending`` were tried again in this run with signoff 1.6d: the lane's
+mutant check gave the same five survivors and 25 of 30 at all three revisions,
+and the 850 MHz frozen check stopped again on "frozen.start is the final layout
+itself" at both levels. ``--record`` wrote ``runs/signoff.csv`` byte for byte
+as committed, so the file has no diff. Flat timing (own check), func at the
+slow corner and hold at the fast corner, in both modes: setup +95.9, +68.6,
++19.1, +70.0 and +19.1 ps and hold +8.0, +8.0, +7.9, +7.9 and +7.9 ps for the
+820 MHz, 850 MHz, 1 GHz, 850 MHz ECO 1 and 1 GHz ECO 1 tops with their lanes,
+as before.
+
+SHA-256 of the run's final DEF, netlist and GDS at both levels of all five
+revisions are in ``runs/sha256_fc23cb0.txt``, written by
+``scripts/release_sums.sh`` from the run's build folder. Those of the
+820 MHz, 850 MHz and 1 GHz revisions equal R35 to R40 (section 8 and
+``closure.rst``), and those of the ECO 1 tops equal the build that R46 and R48
+judged.
+
+After the run, ``make handoff-850-eco1 handoff-1000-eco1`` in the same clone
+(26 s, exit 0) wrote ``build/handoff/850_eco1/ibwt_top/`` and
+``build/handoff/1000_eco1/ibwt_top/``: GDS, LEF, netlist, DEF, Liberty at the
+slow, typical and fast corners, SPEF of the three corners (the same bytes at
+each, since the flow extracts with the kit's one rules file) and the func and
+shift SDC. The hand-off netlist and GDS are the same bytes as the final netlist
+and GDS above, and the 1 GHz ECO 1 func SDC has the 1,000 ps clock with 30 ps
+of setup uncertainty.
+
+10. What is open
+----------------
+
+- No level is signed off. The lane's mutant score (25 of 30, tool item), the
+  levels checks that wait on it, and the 850 MHz frozen check of a round that
+  changed nothing (tool item) stay open as before.
+- The bench does not test the page number's wrap at 2^32, timed pushes of
+  short or long pages, or a core reset in the cycle of a capture.
