@@ -259,11 +259,11 @@ What was not run
 No level of any revision is signed off. The lane's sign-off ends open on
 its mutant score, 25 of 30 against the bar of 26 of 30 (R29 at 820 MHz, R31
 at 850 MHz, R33 at 1 GHz), and the top's on its levels check, which waits for
-the lane (R30, R32, R34). At 850 MHz the
+the lane (R30, R32, R34), as do the two ECO 1 tops' (R55, R56). At 850 MHz the
 sign-off's frozen check also stays open at both levels, because it stops on an
 ECO round that changed nothing, and the project's own ECO limits check stands
-in for it; at 1 GHz it passes. Every other check that the six sign-offs apply
-passed. Beyond that,
+in for it; at 1 GHz and at both ECO 1 revisions it passes. Every other check
+that the eight sign-offs apply passed. Beyond that,
 note the following:
 
 * No silicon has been made, and no figure here comes from silicon.

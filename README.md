@@ -38,7 +38,8 @@ Every figure below comes from the whole `make signoff` run on a clean clone of
 commit ecf2e1d (runs R29 to R33, and R34 run alone in the same clone, see [runs/](runs/README.rst)) unless the row
 names another run. The whole run of 0a95b8f (R35 to R40: all six sign-offs in
 one pass, with the top sign-offs taking a lock in turn) gave every figure and
-verdict of R29 to R34 again. Setup is at the slow corner (SS, 0.63 V, 100 C) with 5%
+verdict of R29 to R34 again, and so did the whole run of fc23cb0 (R49 to R54,
+with the two ECO 1 tops as R55 and R56). Setup is at the slow corner (SS, 0.63 V, 100 C) with 5%
 OCV, hold at the fast corner. Memory timing and power rest on typical-only
 views and are estimates.
 
@@ -68,25 +69,26 @@ views and are estimates.
 
 The two ECO 1 revisions (FIRST_ERROR register, [runs/eco1.rst](runs/eco1.rst))
 were judged by their own sign-off runs R46 and R48 from the working tree of
-0e11ea1, not yet by a whole clean run:
+0e11ea1, and again by the whole run of a clean clone of fc23cb0 (R55, R56),
+which gave the same figures and verdicts:
 
 | target | specification | 850 MHz ECO 1 | 1 GHz ECO 1 | run, commit |
 |---|---|---|---|---|
-| core clock | the revision's period | top setup +73.5 ps | top setup +35.6 ps | R46, R48 at 0e11ea1 |
-| hold | no negative slack | +7.6 ps | +7.6 ps | R46, R48 |
-| flat timing, both modes | no negative slack | setup +70.0 ps, hold +7.9 ps | setup +19.1 ps, hold +7.9 ps | `make flat-timing-850-eco1`, `-1000-eco1` at 0e11ea1 |
-| change limits | at most 5% of instances and 2% of cell area | 162 cells added (1.11%), 27.05 um2 (1.49%), no start cell moved or resized | the same | `make check-eco1` at 0e11ea1 |
-| equivalence | the ECO netlist equal to the patched RTL | EQUIVALENT; the unchanged top NOT-EQUIVALENT at `reg_rdata` | EQUIVALENT | `make equiv-eco1` at 0e11ea1 |
-| frozen layout | ports, clock tree, placement, pins and outline kept | passed (32 new flops excepted by name) | passed | R46, R48 |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 18 of 20; 100% and 100% | 29 of 30, 18 of 20; 100% and 100% | R46, R48 |
-| top power, IR drop | estimate; 2% top | 397.2 mW, 1.58% | 456.0 mW, 1.81% | R46, R48 |
-| DRC, LVS | clean | clean | clean | R46, R48 |
-| scan | chains shifted through the final netlists | chain 0 3,150 flops (was 3,118), all shifted | the same | `make scan-shift-eco1` at 0e11ea1 |
-| sign-off | SIGNOFF PASS | not signed off: OPEN (levels) | not signed off: OPEN (levels) | R46, R48 |
+| core clock | the revision's period | top setup +73.5 ps | top setup +35.6 ps | R55, R56 at fc23cb0 (R46, R48 at 0e11ea1) |
+| hold | no negative slack | +7.6 ps | +7.6 ps | R55, R56 at fc23cb0 |
+| flat timing, both modes | no negative slack | setup +70.0 ps, hold +7.9 ps | setup +19.1 ps, hold +7.9 ps | `make flat-timing-850-eco1`, `-1000-eco1` at 0e11ea1 and in `make signoff` at fc23cb0 |
+| change limits | at most 5% of instances and 2% of cell area | 162 cells added (1.11%), 27.05 um2 (1.49%), no start cell moved or resized | the same | `make check-eco1` at 0e11ea1 and in `make signoff` at fc23cb0 |
+| equivalence | the ECO netlist equal to the patched RTL | EQUIVALENT; the unchanged top NOT-EQUIVALENT at `reg_rdata` | EQUIVALENT | `make equiv-eco1` at 0e11ea1 and in `make signoff` at fc23cb0 |
+| frozen layout | ports, clock tree, placement, pins and outline kept | passed (32 new flops excepted by name) | passed | R55, R56 at fc23cb0 |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 18 of 20; 100% and 100% | 29 of 30, 18 of 20; 100% and 100% | R55, R56 at fc23cb0 |
+| top power, IR drop | estimate; 2% top | 397.2 mW, 1.58% | 456.0 mW, 1.81% | R55, R56 at fc23cb0 |
+| DRC, LVS | clean | clean | clean | R55, R56 at fc23cb0 |
+| scan | chains shifted through the final netlists | chain 0 3,150 flops (was 3,118), all shifted | the same | `make scan-shift-eco1` at 0e11ea1 and in `make signoff` at fc23cb0 |
+| sign-off | SIGNOFF PASS | not signed off: OPEN (levels) | not signed off: OPEN (levels) | R55, R56 at fc23cb0 |
 
 ## Status
 
-No level of any revision is signed off. Every check of the six sign-off runs
+No level of any revision is signed off. Every check of the eight sign-off runs
 passed except these, each listed in [signoff/pending](signoff/pending):
 
 - The lane's mutant score is 83.3% (25 of 30) against the sign-off's bar of
@@ -110,8 +112,8 @@ passed except these, each listed in [signoff/pending](signoff/pending):
   database unchanged. This is a tool item: the project's own ECO limits check
   (`make check-eco`) stands in, and shows 0 changed instances with macros,
   pins, outline, grid and clock tree unchanged. Tried again with signoff
-  1.6d (last on 2026-12-23), the check stops the same way, and the lane's
-  mutant check run alone again gave the same five survivors. At 1 GHz, where the rounds changed
+  1.6d (last in the whole run R49 to R56 of 2026-12-24), the check stops the
+  same way, and the lane's mutant check gave the same five survivors. At 1 GHz, where the rounds changed
   cells, the check passes at both levels.
 
 Open at each level: 820 MHz lane (mutants), 820 MHz top (levels); 850 MHz lane
@@ -119,12 +121,18 @@ Open at each level: 820 MHz lane (mutants), 820 MHz top (levels); 850 MHz lane
 top (levels); 850 MHz ECO 1 top and 1 GHz ECO 1 top (levels). Timing, IR drop,
 DRC, LVS and every other check pass at all eight.
 
-Open for the ECO 1 revisions: the whole `make signoff` of all eight
-configurations from a clean clone, with its time, has not run (about five
-hours with the five top sign-offs in turn), so release 1.2 is not marked, and
-the ECO 1 hand-off targets were not run. A clean clone of 0e11ea1 rebuilt every
-database in 10 minutes, with the release 1.1 databases at the SHA-256 of R35 to
-R40.
+The whole `make signoff SIGNOFF_FLAGS=--record` of all eight configurations
+on a clean clone of fc23cb0 with an empty HOME (R49 to R56) ran in 288
+minutes (03:21 to 08:10 on 2026-12-24), exit 0, with the five top sign-offs
+in turn under the lock. It gave every figure and verdict of R35 to R40 and of
+R46 and R48 again, and rebuilt the final DEF, netlist and GDS of both levels of
+the 820 MHz, 850 MHz and 1 GHz revisions to the SHA-256 of R35 to R40 and the
+ECO 1 tops to those that R46 and R48 judged
+([runs/sha256_fc23cb0.txt](runs/sha256_fc23cb0.txt)).
+`make handoff-850-eco1 handoff-1000-eco1` then wrote the two ECO 1 hand-off
+folders in the same clone (26 s). CI (`make ci`) passed on a clean clone of
+b76ce8d with an empty HOME in 1,019 s (17 min) while the run's 850 MHz ECO 1
+sign-off shared the machine ([runs/eco1.rst](runs/eco1.rst), section 9).
 
 Closed: the specification and reference model, the RTL (frozen at 15fc58f),
 the self-checking testbench, both levels at 820 MHz to GDS with positive slack
@@ -148,16 +156,24 @@ once (R34 then ran alone in the same clean clone, 12:43 to 13:30). The three
 top sign-offs now take one lock in turn (b00323a for the two revisions,
 0a95b8f for the base too), and the whole run of 0a95b8f, R35 to R40, ran all
 six configurations and every own check in one pass in 191 minutes (15:11 to
-18:22), exit 0 ([runs/closure.rst](runs/closure.rst)).
+18:22), exit 0 ([runs/closure.rst](runs/closure.rst)). With the two ECO 1
+tops, the whole run of fc23cb0 (R49 to R56) took 288 minutes (03:21 to 08:10),
+exit 0, most of it the five top sign-offs of 49 to 57 minutes each in turn.
 
 ## Releases
 
 Each release is named by the commit whose files gave its figures. The
 repository carries no tags.
 
-Release 1.2 is not marked yet. It is to deliver the two ECO 1 revisions beside
-the three of release 1.1, and it waits on the whole `make signoff` of all
-eight configurations from a clean clone, which has not run (see Status).
+Release 1.2 is commit fc23cb0, whose files gave every figure of the ECO 1
+table above in the whole run R49 to R56, and the figures of release 1.1 again.
+It delivers the five revisions (820 MHz, 850 MHz, 1 GHz, 850 MHz ECO 1 and
+1 GHz ECO 1), not signed off, with the open items listed under Status: the
+lane's mutant score at every revision, each top's levels check that waits on
+it, and at 850 MHz the frozen check that cannot judge a round that changed
+nothing. Later commits add records (the run's SHA-256 list and its generator,
+`scripts/release_sums.sh`), documents and the wording of the reasons in
+`signoff/pending` only.
 
 Release 1.1 is commit ecf2e1d, whose files gave every figure of the 820 MHz,
 850 MHz and 1 GHz columns above in R29 to R34. It delivers the three
@@ -184,7 +200,7 @@ Release 1.0 is commit 13619c5 (820 and 850 MHz, R17 to R20).
 | `flow/` | the Tcl flow: library, and the stages of each level |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `eco/` | the timing ECO rounds to 850 MHz and to 1 GHz, their analysis scripts, the ECO 1 script and the RTL and bench patches that make applies to copies, and make includes |
-| `scripts/` | the project's own checks (floorplan and scan targets, Vt share, scan chain trace, ECO limits, macro monitor generator) |
+| `scripts/` | the project's own checks (floorplan and scan targets, Vt share, scan chain trace, ECO limits, macro monitor generator) and the release's SHA-256 list |
 | `signoff/`, `designs/` | sign-off configurations and design descriptions |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | run table and records |
