@@ -449,6 +449,9 @@ shift SDC. The hand-off netlist and GDS are the same bytes as the final netlist
 and GDS above, and the 1 GHz ECO 1 func SDC has the 1,000 ps clock with 30 ps
 of setup uncertainty.
 
+CI (``make ci``) passed on a clean clone of 123c443 with an empty HOME in
+1,120 s (18.7 minutes), with nothing else running.
+
 10. What is open
 ----------------
 

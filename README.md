@@ -132,7 +132,9 @@ ECO 1 tops to those that R46 and R48 judged
 `make handoff-850-eco1 handoff-1000-eco1` then wrote the two ECO 1 hand-off
 folders in the same clone (26 s). CI (`make ci`) passed on a clean clone of
 b76ce8d with an empty HOME in 1,019 s (17 min) while the run's 850 MHz ECO 1
-sign-off shared the machine ([runs/eco1.rst](runs/eco1.rst), section 9).
+sign-off shared the machine, and on 123c443, whose files differ from this
+commit's in the README and records only, in 1,120 s (18.7 min) on an idle
+machine ([runs/eco1.rst](runs/eco1.rst), section 9).
 
 Closed: the specification and reference model, the RTL (frozen at 15fc58f),
 the self-checking testbench, both levels at 820 MHz to GDS with positive slack
