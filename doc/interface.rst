@@ -216,7 +216,7 @@ addr     name         access  reset          content
 0x0C     PAGES_IN     RO      0x0000_0000    pages taken
 0x10     PAGES_OUT    RO      0x0000_0000    pages sent
 0x14     ERROR_PAGES  RO      0x0000_0000    flagged pages taken
-0x18     FIRST_ERROR  RO      0x0000_0000    first flagged page, ECO 1 revisions only
+0x18     FIRST_ERROR  RO      0x0000_0000    first flagged page, ECO revisions only
 =======  ===========  ======  =============  =========================================
 
 Bits not listed below read 0 and ignore writes. Writes to read-only registers
@@ -224,12 +224,14 @@ are ignored.
 
 CTRL
 
-=======  ============  ==================================================
-bits     name          meaning
-=======  ============  ==================================================
-0        ENGINE_EN     1 lets the distributor take new headers
-7:4      LANE_EN       bit ``L`` set lets lane ``L`` get new pages
-=======  ============  ==================================================
+=======  =============  ==================================================
+bits     name           meaning
+=======  =============  ==================================================
+0        ENGINE_EN      1 lets the distributor take new headers
+1        STOP_ON_ERROR  1 clears ENGINE_EN when a flagged page is taken
+                        (850 MHz ECO 2 revision only, see "Stop on error")
+7:4      LANE_EN        bit ``L`` set lets lane ``L`` get new pages
+=======  =============  ==================================================
 
 STATUS
 
@@ -291,11 +293,15 @@ FIRST_ERROR reads 6.
 Revisions
 ---------
 
-The map above is the ECO 1 revision of the register map, carried by the
-850 MHz ECO 1 and 1 GHz ECO 1 revisions of release 1.2. The 820 MHz base and
-the 850 MHz and 1 GHz revisions of release 1.1 have no FIRST_ERROR. There
-``0x18`` reads 0 and ignores writes, as every address without a register does.
-Every other register, the streams and the ports behave the same in all five
+FIRST_ERROR is carried by the ECO revisions: the 850 MHz ECO 1 and 1 GHz
+ECO 1 revisions of release 1.2, and the 850 MHz ECO 2 revision. The 820 MHz
+base and the 850 MHz and 1 GHz revisions of release 1.1 have no FIRST_ERROR.
+There ``0x18`` reads 0 and ignores writes, as every address without a register
+does.
+
+STOP_ON_ERROR is carried by the 850 MHz ECO 2 revision only. In the other five
+revisions CTRL bit 1 reads 0 and ignores writes. With STOP_ON_ERROR clear,
+every other register, the streams and the ports behave the same in all six
 revisions.
 
 Enables
@@ -317,6 +323,35 @@ the new one.
 At each header the distributor picks the next lane, in the order 0, 1, 2, 3, 0
 after the lane it used last, that is enabled and holds an unused credit. After
 a core reset the first page goes to the first such lane from lane 0 on.
+
+Stop on error
+-------------
+
+In the 850 MHz ECO 2 revision, ``STOP_ON_ERROR`` lets a flagged page stop the
+input by itself, so that the driver can deal with the error before any later
+page is taken. The bit is cleared by a core reset and otherwise changes only on
+a CTRL write. Below, a page's push cycle is the cycle in which its order entry
+is pushed, which is the cycle in which ERROR and the counters see the page.
+
+A flagged page stops the block if ``STOP_ON_ERROR`` held 1 in the cycle before
+its push cycle. ``ENGINE_EN`` then reads 0 from the cycle after the push, and
+no later header is taken, the one right behind the page included. The page
+itself is taken whole, so ``in_tready`` is low from the cycle after its last
+input beat: after its last padding cycle for a short page, after its 257th beat
+for a page of full length, and after the dropped beat with ``in_tlast`` for a
+long page. It stays low until ``ENGINE_EN`` is written 1, and the next header is
+then taken as after any enabling write. Pages already taken finish and leave
+in order, and ERROR, ERROR_PAGES, FIRST_ERROR and PAGES_IN count the stopping
+page as any other. ``STOP_ON_ERROR`` stays set until it is written 0, so the
+next flagged page stops the block again. If ``ENGINE_EN`` is already 0, the stop
+leaves it 0.
+
+For example, the driver writes ``0xF3`` to CTRL after a core reset, and pages 0
+to 6 are good. Page 7 ends on data beat 100, so it is padded and taken as a
+short page. After its push ERROR reads ``0x1`` and CTRL reads ``0xF2``, and the
+header of page 8 waits at ``in_`` with ``in_tready`` low. The driver reads
+FIRST_ERROR, which gives 7, writes ``0x1`` to ERROR and then ``0xF3`` to CTRL,
+and the header of page 8 is taken.
 
 
 Resets
@@ -434,6 +469,27 @@ a write to CTRL in the middle of a page         the page goes on to its lane unc
                                                 the new value acts from the next header
 a CTRL write that clears ``ENGINE_EN`` during   the padding or the drop finishes, and the
 padding or the drop of a long page              next header is not taken
+a CTRL write that sets ``ENGINE_EN`` in the     the stop wins and ``ENGINE_EN`` reads 0,
+push cycle of a page that stops the block       while ``LANE_EN`` and ``STOP_ON_ERROR`` take
+                                                the written values
+a CTRL write that clears ``ENGINE_EN`` in the   ``ENGINE_EN`` reads 0, as with either alone
+push cycle of a page that stops the block
+a CTRL write that sets ``STOP_ON_ERROR``,       the page does not stop the block, and the
+clear until then, in the push cycle of a        bit acts from the next flagged page
+flagged page or the cycle before
+a CTRL write that clears ``STOP_ON_ERROR`` in   the page still stops the block, and the bit
+the push cycle of a flagged page or the cycle   reads 0 afterwards
+before, with the bit set before that
+``STOP_ON_ERROR`` set while a flagged page is   the page stops the block if the write is
+part-way in                                     performed two or more cycles before its push
+                                                cycle, as it is when ``reg_ack`` rises
+                                                before the page's last input beat is taken
+a core reset with ``STOP_ON_ERROR`` set,        as any core reset. ``STOP_ON_ERROR`` reads 0
+during traffic                                  and ``ENGINE_EN`` 1 afterwards, and a
+                                                flagged page pushed in a reset cycle stops
+                                                nothing
+a read of CTRL in the push cycle of a page      the value from before the stop, with
+that stops the block                            ``ENGINE_EN`` still 1
 a CTRL write that clears ``LANE_EN[L]`` while   the page finishes and streams out normally
 lane ``L`` holds a page
 an access during a core reset                   as in section "Core reset alone"

@@ -12,25 +12,30 @@ import argparse
 import json
 import sys
 
-REVISIONS = {
-    "850": {"period_ns": 1.176, "sdc": "constraints/clk_core_850.sdc"},
-    "1000": {"period_ns": 1.0, "sdc": "constraints/clk_core_1000.sdc"},
-    "850_eco1": {"period_ns": 1.176, "sdc": "constraints/clk_core_850.sdc", "patched": True},
-    "1000_eco1": {"period_ns": 1.0, "sdc": "constraints/clk_core_1000.sdc", "patched": True},
-}
-
-# Patched copies of the functional ECO, and its bench time in seconds
+# Patched copies of each functional ECO, and the bench time in seconds
 ECO1_COPIES = {
     "rtl/top/ibwt_regs.v": "build/eco1/src/rtl/top/ibwt_regs.v",
     "tb/ibwt_tb.sv": "build/eco1/src/tb/ibwt_tb.sv",
 }
-ECO1_BENCH_SECONDS = 40
+ECO2_COPIES = {
+    "rtl/top/ibwt_distributor.v": "build/eco2/src/rtl/top/ibwt_distributor.v",
+    "rtl/top/ibwt_regs.v": "build/eco2/src/rtl/top/ibwt_regs.v",
+    "rtl/top/ibwt_top.v": "build/eco2/src/rtl/top/ibwt_top.v",
+    "tb/ibwt_tb.sv": "build/eco2/src/tb/ibwt_tb.sv",
+}
+ECO_BENCH_SECONDS = 40
+
+REVISIONS = {
+    "850": {"period_ns": 1.176, "sdc": "constraints/clk_core_850.sdc"},
+    "1000": {"period_ns": 1.0, "sdc": "constraints/clk_core_1000.sdc"},
+    "850_eco1": {"period_ns": 1.176, "sdc": "constraints/clk_core_850.sdc", "copies": ECO1_COPIES},
+    "1000_eco1": {"period_ns": 1.0, "sdc": "constraints/clk_core_1000.sdc", "copies": ECO1_COPIES},
+    "850_eco2": {"period_ns": 1.176, "sdc": "constraints/clk_core_850.sdc", "copies": ECO2_COPIES},
+}
 
 
-def patched(names, frozen):
-    if frozen not in names:
-        sys.exit(f"design_revision: the description names no {frozen}")
-    return [ECO1_COPIES.get(name, name) for name in names]
+def patched(names, copies):
+    return [copies.get(name, name) for name in names]
 
 
 def revision(path, settings):
@@ -42,10 +47,14 @@ def revision(path, settings):
     clocks[0]["period_ns"] = settings["period_ns"]
     clocks[0]["target_ns"] = settings["period_ns"]
     design["flow"]["sdc"] = design["flow"]["sdc"] + [settings["sdc"]]
-    if settings.get("patched"):
-        design["files"] = patched(design["files"], "rtl/top/ibwt_regs.v")
-        design["bench"]["files"] = patched(design["bench"]["files"], "tb/ibwt_tb.sv")
-        design["bench"]["seconds"] = ECO1_BENCH_SECONDS
+    copies = settings.get("copies")
+    if copies:
+        for frozen in copies:
+            if frozen not in design["files"] + design["bench"]["files"]:
+                sys.exit(f"design_revision: the description names no {frozen}")
+        design["files"] = patched(design["files"], copies)
+        design["bench"]["files"] = patched(design["bench"]["files"], copies)
+        design["bench"]["seconds"] = ECO_BENCH_SECONDS
     return json.dumps(design, indent=2) + "\n"
 
 
