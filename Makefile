@@ -10,6 +10,8 @@ include flow/checks.mk
 include eco/eco.mk
 include eco/eco_1000.mk
 include eco/eco1.mk
+include eco/spare.mk
+include eco/eco2.mk
 include flow/handoff.mk
 include tools/flow.mk
 include tools/eco1.mk
