@@ -255,3 +255,73 @@ each fix.
        after. A new gate would need a buffer stage and exception entries.
      - the clock table of the ECO 1 record, the sign-off's clock slew and
        frozen checks
+
+Spare cells and ECO 2 plan
+==========================
+
+The spare-cell revision of the 850 MHz line and the metal-only ECO 2 on its top
+(STOP_ON_ERROR in CTRL bit 1) were reviewed once before work began. The five
+serious findings and their fixes are below. The last column names what must
+show each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - ENGINE_EN falls two cycles after the flagged page's last beat, and
+       ``in_tready`` is registered, so with pages back to back the
+       distributor takes the next header before the register block's stop
+       reaches it. Gating the start with the stop bit as a level would also
+       keep the input blocked after software writes ENGINE_EN = 1 again.
+     - serious
+     - The distributor opens a stop window in the cycle before a flagged
+       order entry is pushed and holds it only until ENGINE_EN has fallen.
+       The register block arms the stop from the bit's value in that same
+       cycle, so both sides always decide alike.
+     - bench rows for a flagged page of each kind followed back to back by
+       another, and for re-enable; the hand mutants of the window
+   * - M2
+     - The ECO 1 tap that the stop would use is the ERROR_PAGES gate enable,
+       which is also high during a core reset. Unqualified, a reset would
+       clear ENGINE_EN, whose reset value is 1.
+     - serious
+     - The stop term is qualified with NOT core reset, and STOP_ON_ERROR and
+       the stop window take 0 in a reset.
+     - bench row for a core reset with the bit set in mid-traffic, with an
+       access in the first cycle after it
+   * - M3
+     - A spare flop on a ``clk_reg`` leaf, a gated leaf or the early leaf that
+       feeds the counters' clock gates starts new hold paths or cannot carry
+       a ``clk_core`` register at all, and many spare flops on one leaf break
+       its slew.
+     - serious
+     - Spare flops hang only on ungated ``clk_core`` leaves whose every sink
+       is a flop, at most two new sinks a leaf. ``eco/spare.tcl`` stops on any
+       other leaf, and was seen to stop on a leaf that feeds a buffer and on a
+       gated leaf.
+     - the clock tables of the spare revision (``spare.clock_*.txt``), the
+       sign-off's clocks and frozen checks
+   * - M4
+     - The new bit read through the frozen read mux would need a new select
+       for word 0. ORed into ``core_rdata[1]`` without the word decode, it
+       would show in bit 1 of every register.
+     - serious
+     - The read enters ``core_rdata[1]`` through an AND with the access to
+       word 0.
+     - bench reads of every register with the bit set
+   * - M5
+     - Spare flops left with open SI and SE float in shift mode, and a spare
+       flop put on a chain rewires a start flop, which the frozen check of the
+       spare revision would count.
+     - serious
+     - Spare flops have D, SI and SE tied low and are on no chain. Only a spare
+       flop that ECO 2 uses is stitched into the chain beside it, and the scan
+       shift check follows the new order and polarity.
+     - scan shift of the spare revision (chains unchanged) and of the ECO 2
+       top

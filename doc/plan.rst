@@ -756,3 +756,63 @@ the 850 MHz revision is judged by its own sign-off configuration
 reads the same SDC files with ``CLK_CORE_PERIOD`` set to 1176, and in the
 functional mode ``constraints/clk_core_850.sdc`` after them, which keeps the
 setup uncertainty at 36.6 ps (section "Timing budgets").
+
+Spare cells
+===========
+
+The 850 MHz line carries a spare-cell revision, so that a change found after it
+can be made in the metal and via layers alone. Islands of spare cells are added
+to the routed 850 MHz lane and to the routed 850 MHz ECO 1 top by
+``eco/spare.tcl``. Every start cell keeps its place, master and connections,
+and only fill gives way.
+
+Each island holds the same generic mix, sized for the small register and
+control fixes that late changes usually are:
+
+==========================================  ==========================================
+fix                                          cells of the island
+==========================================  ==========================================
+a flop with a load enable and a reset        SDFHx1, AOI22x1 (enable mux), NOR2x1
+                                             (reset), INVx1 (QN to Q)
+an AND-OR term or a small decode             2 AND2x2, OR2x2, OAI22x1, 2 NAND2x1,
+                                             NOR2x1
+an inverter                                  INVx1
+a buffer for a long net                      BUFx4
+==========================================  ==========================================
+
+One TIELOx1 cell holds every input of the island low, the flop's D, SI and SE
+included, so an unused spare flop holds a tied value and is on no scan chain.
+No start flop is rewired. Outputs are left open. An island is 1.50 um2 with its
+flop and 1.14 um2 without.
+
+Islands stand on a square grid over the core, wherever a row lies within a
+quarter pitch of the grid point, and two or three more surround each block of
+control logic: in the lane the chaser, scatter, counters and loader, in the top
+the register block, distributor, order FIFO and reorder control. The grid pitch
+is 20 um in the lane and 70 um in the top, which brings both to between 1% and
+2% of the level's standard-cell area.
+
+A spare flop is clocked only from a leaf of the main ``clk_core`` tree whose
+every sink is a flop, with at least four of them. That rules out ``clk_reg``
+leaves, leaves behind a clock gate, the leaves that feed clock gates (these run
+early, and a flop on one started the hold paths that ECO 1 had to buffer) and
+macro leaves. A leaf takes at most two new sinks and never goes past the tree's
+cluster size of 24. An island without such a leaf within reach (25 um in the
+lane, 40 um in the top) has no flop. The script stops on any other choice.
+
+==========================================  ============  ============
+figure                                       lane          top
+==========================================  ============  ============
+islands (on the grid, beside control)        72 (60, 12)   24 (16, 8)
+islands with a flop                          23            13
+spare cells                                  959 (2.87%)   325 (2.21%)
+spare cell area                              90.26 um2     32.03 um2
+share of the standard-cell area              1.93%         1.74%
+largest distance from a row site to an       22.8 um       59.2 um
+island
+==========================================  ============  ============
+
+The percentages of cells count against the level's start cells without fill
+and taps (33,372 in the lane, 14,728 in the top). The figures are those of the
+reports ``spare.figures.txt`` of ``make spare-lane spare-top``, run on
+2026-12-24 at the commit that adds this section.
