@@ -613,6 +613,7 @@ REGISTER_MAPS = {
     "1000": "base",
     "850_eco1": "eco1",
     "1000_eco1": "eco1",
+    "850_eco2": "eco2",
 }
 
 
@@ -620,7 +621,9 @@ class Registers:
     """Register reads as the host sees them, one clk_core edge at a time.
 
     STATUS follows the datapath, which this model does not time, so a read of
-    it returns the status attribute as the caller sets it.
+    it returns the status attribute as the caller sets it. In the ECO 2 map a
+    flagged push stops the input side by clearing ENGINE_EN, and the input
+    takes a header only while ENGINE_EN reads 1.
     """
 
     def __init__(self, revision="820"):
@@ -639,18 +642,21 @@ class Registers:
         self.pages_out = 0
         self.error_pages = 0
         self.first_error = 0
+        self.stop_on_error = 0
+        # A reset lasts long enough for the delayed bit to take its cleared value.
+        self.stop_armed = 0
 
     def value(self, address):
         """The word at a byte address, as a read at this edge returns it."""
         values = {
-            WORD_CTRL: (self.lane_en << 4) | self.engine_en,
+            WORD_CTRL: (self.lane_en << 4) | (self.stop_on_error << 1) | self.engine_en,
             WORD_STATUS: self.status,
             WORD_ERROR: self.error,
             WORD_PAGES_IN: self.pages_in,
             WORD_PAGES_OUT: self.pages_out,
             WORD_ERROR_PAGES: self.error_pages,
         }
-        if self.register_map == "eco1":
+        if self.register_map in ("eco1", "eco2"):
             values[WORD_FIRST_ERROR] = self.first_error
         return values.get((address >> 2) & 0x3F, 0)
 
@@ -660,11 +666,16 @@ class Registers:
         push is the ERROR flags of a page whose order entry is pushed at this
         edge (0 for a good page), and pop is true when a page's last beat is
         taken on out_. The edge performs at most one access, a read of a byte
-        address or a write of an (address, data) pair.
+        address or a write of an (address, data) pair. A flagged push stops the
+        block if STOP_ON_ERROR was set at the edge before, whatever this edge
+        writes to CTRL.
         """
         if read is not None and write is not None:
             raise ValueError("the port performs one access an edge")
         result = None if read is None else self.value(read)
+
+        armed = self.stop_armed
+        self.stop_armed = self.stop_on_error
 
         clear = 0
         if write is not None:
@@ -673,6 +684,8 @@ class Registers:
             if word == WORD_CTRL:
                 self.engine_en = data & 0x1
                 self.lane_en = (data >> 4) & 0xF
+                if self.register_map == "eco2":
+                    self.stop_on_error = (data >> 1) & 0x1
             elif word == WORD_ERROR:
                 clear = data & 0x7
 
@@ -685,6 +698,8 @@ class Registers:
             self.pages_in = (self.pages_in + 1) & COUNTER_MASK
             if flags:
                 self.error_pages = (self.error_pages + 1) & COUNTER_MASK
+            if flags and armed:
+                self.engine_en = 0
         self.error = held | flags
 
         if pop:

@@ -340,6 +340,136 @@ def test_registers_before_eco1():
     assert registers.edge(read=0x0C) == 4
 
 
+# STOP_ON_ERROR
+
+CTRL = 0x00
+
+
+def stopping_registers():
+    registers = model.Registers("850_eco2")
+    registers.edge(write=(CTRL, 0xF3))
+    push_pages(registers, [0, 0])
+    return registers
+
+
+def test_stop_on_error_map_and_reset():
+    registers = model.Registers("850_eco2")
+    assert registers.edge(read=CTRL) == 0xF1
+    registers.edge(write=(CTRL, 0xFFFFFFFF))
+    assert registers.edge(read=CTRL) == 0xF3
+    registers.edge(write=(CTRL, 0x5A5A5A5A))
+    assert registers.edge(read=CTRL | 0x3) == 0x52
+    registers.core_reset()
+    assert registers.edge(read=CTRL) == 0xF1
+
+
+def test_stop_on_error_shows_in_ctrl_alone():
+    eco2 = model.Registers("850_eco2")
+    eco1 = model.Registers("850_eco1")
+    for registers in (eco2, eco1):
+        registers.edge(write=(CTRL, 0x03))
+        push_pages(registers, [0, 0, model.SHORT_PAGE, 0])
+        registers.edge(pop=True)
+        registers.status = 0x0002_0103
+    assert eco2.edge(read=CTRL) == 0x02
+    assert eco1.edge(read=CTRL) == 0x01
+    for address in range(0x04, 0x100, 4):
+        assert eco2.edge(read=address) == eco1.edge(read=address), "word %#x" % address
+
+
+def test_flagged_page_stops_the_block():
+    for flags in (model.SHORT_PAGE, model.LONG_PAGE, model.HEADER_ERROR):
+        registers = stopping_registers()
+        assert registers.edge(push=flags, read=CTRL) == 0xF3
+        assert registers.edge(read=CTRL) == 0xF2
+        assert registers.edge(read=0x08) == flags
+        assert registers.edge(read=0x0C) == 3
+        assert registers.edge(read=0x14) == 1
+        assert registers.edge(read=FIRST_ERROR) == 2
+
+        # Pages already taken still leave
+        registers.edge(pop=True)
+        assert registers.edge(read=0x10) == 1
+
+
+def test_good_page_does_not_stop():
+    registers = stopping_registers()
+    registers.edge(push=0)
+    assert registers.edge(read=CTRL) == 0xF3
+
+
+def test_stop_beats_a_ctrl_write():
+    cases = [(0xF3, 0xF2), (0x51, 0x50), (0xF2, 0xF2), (0x33, 0x32), (0x00, 0x00)]
+    for written, expected in cases:
+        registers = stopping_registers()
+        registers.edge(push=model.LONG_PAGE, write=(CTRL, written))
+        assert registers.edge(read=CTRL) == expected, "write of %#x" % written
+
+
+def test_stop_takes_the_bit_before_the_push():
+    # Set one edge before the push or in it: no stop, and the next flagged page stops
+    for lead in (1, 0):
+        registers = model.Registers("850_eco2")
+        push_pages(registers, [0])
+        registers.edge(write=(CTRL, 0xF3), push=model.SHORT_PAGE if lead == 0 else None)
+        if lead:
+            registers.edge(push=model.SHORT_PAGE)
+        assert registers.edge(read=CTRL) == 0xF3
+        registers.edge(push=model.HEADER_ERROR)
+        assert registers.edge(read=CTRL) == 0xF2
+
+    # Cleared one edge before the push or in it: the page still stops the block
+    for lead in (1, 0):
+        registers = stopping_registers()
+        registers.edge(write=(CTRL, 0xF1), push=model.SHORT_PAGE if lead == 0 else None)
+        if lead:
+            registers.edge(push=model.SHORT_PAGE)
+        assert registers.edge(read=CTRL) == 0xF0
+
+
+def test_stop_and_enable_again():
+    registers = stopping_registers()
+    registers.edge(push=model.HEADER_ERROR)
+    registers.edge(write=(CTRL, 0xF3))
+    assert registers.edge(read=CTRL) == 0xF3
+    registers.edge(push=0)
+    assert registers.edge(read=CTRL) == 0xF3
+    registers.edge(push=model.SHORT_PAGE)
+    assert registers.edge(read=CTRL) == 0xF2
+
+    # A write right after the push enables again
+    registers.edge(write=(CTRL, 0xF3))
+    registers.edge(push=model.LONG_PAGE)
+    registers.edge(write=(CTRL, 0xF3))
+    assert registers.edge(read=CTRL) == 0xF3
+
+
+def test_stop_with_engine_already_off():
+    registers = stopping_registers()
+    registers.edge(write=(CTRL, 0xF2))
+    registers.edge(push=model.SHORT_PAGE)
+    assert registers.edge(read=CTRL) == 0xF2
+    registers.edge(write=(CTRL, 0xF3))
+    assert registers.edge(read=CTRL) == 0xF3
+
+
+def test_core_reset_clears_stop_on_error():
+    registers = stopping_registers()
+    registers.core_reset()
+    assert registers.edge(read=CTRL) == 0xF1
+    registers.edge(push=model.HEADER_ERROR)
+    assert registers.edge(read=CTRL) == 0xF1
+    assert registers.edge(read=0x08) == model.HEADER_ERROR
+
+
+def test_earlier_revisions_keep_no_bit_1():
+    for revision in ("820", "850", "1000", "850_eco1", "1000_eco1"):
+        registers = model.Registers(revision)
+        registers.edge(write=(CTRL, 0xF3))
+        push_pages(registers, [0, model.SHORT_PAGE])
+        assert registers.edge(read=CTRL) == 0xF1, revision
+
+
 # Generated cases
 
 def test_cases_are_current():
