@@ -15,6 +15,7 @@ include eco/eco2.mk
 include flow/handoff.mk
 include tools/flow.mk
 include tools/eco1.mk
+include tools/eco2.mk
 include tools/four_state.mk
 include tools/scan_shift.mk
 include tools/macro_watch.mk
