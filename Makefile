@@ -59,12 +59,13 @@ vt-share: $(LANE_DIR)/db/4_place.odb $(TOP_DIR)/db/4_place.odb
 	python3 scripts/vt_share.py --max-slvt 17 $(TOP_DIR)/db/4_place.v
 
 # Continuous integration: function at both levels and of the patched ECO 1
-# top, the lane and top flows through placement with their floorplan checks,
-# equivalence of the placed lane,
-# the early sign-off of both levels, the four-state reset check, the scan
-# shift through the routed lane, the design descriptions of the later
-# revisions and the lane macro monitor
-ci: test-model check-designs-850 check-designs-1000 check-designs-eco1 function-lane function-top function-top-eco1 \
+# top, the bench of the patched ECO 2 top (its mutants and coverage run in the
+# sign-off only), the lane and top flows through placement with their
+# floorplan checks, equivalence of the placed lane, the early sign-off of both
+# levels, the four-state reset check, the scan shift through the routed lane,
+# the design descriptions of the later revisions and the lane macro monitor
+ci: test-model check-designs-850 check-designs-1000 check-designs-eco1 check-designs-eco2 function-lane function-top \
+    function-top-eco1 bench-top-eco2 \
     place-lane check-floorplan-lane equiv-lane early-lane place-top check-floorplan-top early-top vt-share four-state \
     scan-shift-lane macro-watch
 

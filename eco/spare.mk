@@ -25,7 +25,7 @@ top850_spare_env = FLOW_DESIGN=ibwt_top FLOW_LEVEL=top FLOW_BUILD=$(TOP850_SPARE
 
 # Lane
 $(eval $(call content_stamp,$(LANE850_SPARE_DIR)/stamps/spare.sum,$(LANE850_DIR)/db/final.odb $(SPARE_SCRIPTS) \
-  flow/lane/setup.tcl $(LANE_SDC) $(ECO_SDC) eco/spare.mk,$(ECO_PERIOD)))
+  flow/lane/setup.tcl $(LANE_SDC) $(ECO_SDC),$(ECO_PERIOD) $(lane_spare_settings)))
 $(LANE850_SPARE_DIR)/db/final.odb $(LANE850_SPARE_DIR)/db/final.def &: $(LANE850_SPARE_DIR)/stamps/spare.sum
 	$(call layout,$(lane850_spare_env) $(lane_spare_settings) ECO_START=$(LANE850_DIR)/db/final.odb,eco/spare.tcl,$(LANE850_SPARE_DIR)/logs/spare.log)
 	cp $(LANE850_SPARE_DIR)/db/spare.def $(LANE850_SPARE_DIR)/db/final.def
@@ -48,7 +48,7 @@ $(LANE850_SPARE_DIR)/views/ibwt_lane_fast.lib: $(LANE850_SPARE_DIR)/db/final.odb
 
 # Top
 $(eval $(call content_stamp,$(TOP850_SPARE_DIR)/stamps/spare.sum,$(TOP850_ECO1_DIR)/db/7_route.odb $(LANE850_SPARE_VIEWS) \
-  $(SPARE_SCRIPTS) flow/top/setup.tcl $(TOP_SDC) $(ECO_SDC) eco/spare.mk,$(ECO_PERIOD)))
+  $(SPARE_SCRIPTS) flow/top/setup.tcl $(TOP_SDC) $(ECO_SDC),$(ECO_PERIOD) $(top_spare_settings)))
 $(TOP850_SPARE_DIR)/db/7_route.odb $(TOP850_SPARE_DIR)/db/final.def &: $(TOP850_SPARE_DIR)/stamps/spare.sum
 	$(call layout,$(top850_spare_env) $(top_spare_settings) ECO_START=$(TOP850_ECO1_DIR)/db/7_route.odb,eco/spare.tcl,$(TOP850_SPARE_DIR)/logs/spare.log)
 	cp $(TOP850_SPARE_DIR)/db/spare.def $(TOP850_SPARE_DIR)/db/final.def
@@ -90,3 +90,12 @@ signoff-top-850-spare: $(TOP850_SPARE_DIR)/final.gds $(TOP850_SPARE_DIR)/db/fina
 	@mkdir -p $(SIGNOFF_DIR)
 	flock $(TOP_SIGNOFF_LOCK) signoff run signoff/ibwt_top-850-spare.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_DIR)/ibwt_top-850-spare.full
+
+# Pictures of both spare levels with the spare cells marked
+.PHONY: picture-spare
+picture-spare: scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(LANE850_SPARE_DIR)/db/final.def --changed $(LANE850_SPARE_DIR)/reports/spare.changed.txt \
+	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) --mark 1 --out $(LANE850_SPARE_DIR)/ibwt_lane_spare.png
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(TOP850_SPARE_DIR)/db/final.def --changed $(TOP850_SPARE_DIR)/reports/spare.changed.txt \
+	  $(addprefix --lef ,$(CELL_LEFS) $(SLVT_LEF) $(MACRO_LEFS) $(LANE850_SPARE_DIR)/views/ibwt_lane.lef) --mark 3 \
+	  --out $(TOP850_SPARE_DIR)/ibwt_top_spare.png

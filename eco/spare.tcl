@@ -145,7 +145,7 @@ foreach module $control_modules {
 proc leaf_kind {net} {
     set name [$net getName]
     if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_*_clk_core $name]} {
-        return "not a leaf of the main clk_core tree"
+        return "is not a leaf of the main clk_core tree"
     }
     set flops 0
     foreach iterm [$net getITerms] {
@@ -284,7 +284,7 @@ set change {
             }
             set why [leaf_kind $net]
             if {$why ne ""} {
-                fail_flow "spare flop of $prefix on $best, which $why"
+                fail_flow "spare flop of $prefix on $best, a net that $why"
             }
             set inst [odb::dbInst_create $block [$db findMaster $flop_master] ${prefix}_dff]
             $inst setLocation $x $y
