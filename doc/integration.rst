@@ -196,12 +196,15 @@ LEF        ``NAME.lef``                                     n/a
 Liberty    ``NAME_slow.lib``, ``NAME_typical.lib``,         ``clk_core`` of the revision,
            ``NAME_fast.lib``                                ``clk_reg`` 10 ns at the top
 netlist    ``NAME.v``                                       n/a
-SPEF       ``NAME_slow.spef``, ``NAME_typical.spef``,       n/a
-           ``NAME_fast.spef``
+SPEF       ``NAME.spef``, for every corner                  n/a
 SDC        ``NAME.func.sdc``                                ``clk_core`` of the revision,
                                                             ``clk_reg`` 10 ns at the top
 SDC        ``NAME.shift.sdc``                               10 ns for both clocks
 =========  ===============================================  ============================
+
+The flow extracts every corner with one set of rules, so each folder holds
+one SPEF file, which serves the slow, typical and fast timing alike. The
+hand-off stops if the corners' extracted files ever differ.
 
 The top's GDS has the lanes merged in. The LEF gives the outline, the signal
 pins and the supply pins (M9 at the top, M6 in the lane), with the routing

@@ -57,8 +57,8 @@ TOP850_ECO1_DIR := build/top850_eco1
 TOP1000_ECO1_DIR := build/top1000_eco1
 ECO1_SCRIPTS := eco/first_error.tcl eco/rounds.tcl $(ECO1000_SCRIPTS) flow/top/setup.tcl $(TOP_SDC) \
   constraints/ibwt_top.shift.sdc
-top850_eco1_env = $(top850_env) FLOW_LEVEL=top FLOW_BUILD=$(TOP850_ECO1_DIR) ECO_SDC=$(ECO_SDC) $(rev1000_libs)
-top1000_eco1_env = $(top1000_env) FLOW_BUILD=$(TOP1000_ECO1_DIR)
+top850_eco1_env = $(filter-out FLOW_BUILD=%,$(top850_env)) FLOW_LEVEL=top FLOW_BUILD=$(TOP850_ECO1_DIR) ECO_SDC=$(ECO_SDC) $(rev1000_libs)
+top1000_eco1_env = $(filter-out FLOW_BUILD=%,$(top1000_env)) FLOW_BUILD=$(TOP1000_ECO1_DIR)
 
 $(eval $(call content_stamp,$(TOP850_ECO1_DIR)/stamps/first_error.sum,$(TOP850_DIR)/db/7_route.odb $(LANE850_VIEWS) \
   $(ECO1_SCRIPTS) $(ECO_SDC),$(ECO_PERIOD)))

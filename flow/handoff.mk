@@ -1,6 +1,8 @@
 # Hand-off views of the revisions
 # Each revision's folder holds, for the lane and the top: GDS, LEF, Liberty of
-# each corner, the final netlist, SPEF of each corner and the SDC of each mode.
+# each corner, the final netlist, one SPEF and the SDC of each mode. One set of
+# extraction rules serves every corner, so the corners' SPEF files are the same
+# bytes; the hand-off takes one and stops if they ever differ.
 # The ECO 1 revisions change the top alone, so their folders hold the top, with
 # its DEF as well, and take the lane from the revision that they were made on.
 
@@ -16,12 +18,15 @@ define handoff_level
 	cp $(3)/db/final.v $(HANDOFF_DIR)/$(1)/$(2)/$(2).v
 	cp $(3)/views/$(2).lef $(HANDOFF_DIR)/$(1)/$(2)/
 	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(3)/views/$(2)_$$corner.lib $(3)/views/$(2)_$$corner.spef $(HANDOFF_DIR)/$(1)/$(2)/ || exit 1; done
+	  cp $(3)/views/$(2)_$$corner.lib $(HANDOFF_DIR)/$(1)/$(2)/ || exit 1; \
+	  cmp $(3)/views/$(2)_slow.spef $(3)/views/$(2)_$$corner.spef || \
+	    { echo "handoff: the $$corner SPEF of $(1)/$(2) differs from the slow one"; exit 1; }; done
+	cp $(3)/views/$(2)_slow.spef $(HANDOFF_DIR)/$(1)/$(2)/$(2).spef
 	for mode in $(HANDOFF_MODES); do \
 	  rm -f $(HANDOFF_DIR)/$(1)/$(2)/$(2).$$mode.sdc; \
 	  $(MAKE) --no-print-directory handoff-sdc HANDOFF_ENV="$(4) FLOW_MODE=$$mode FLOW_SDC_OUT=$(HANDOFF_DIR)/$(1)/$(2)/$(2).$$mode.sdc" \
 	    HANDOFF_LOG=$(HANDOFF_DIR)/logs/$(1)_$(2)_$$mode.log || exit 1; done
-	@for file in $(2).gds $(2).lef $(2).v $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib $(2)_$(corner).spef) \
+	@for file in $(2).gds $(2).lef $(2).v $(2).spef $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib) \
 	  $(foreach mode,$(HANDOFF_MODES),$(2).$(mode).sdc); do \
 	  test -s $(HANDOFF_DIR)/$(1)/$(2)/$$file || { echo "handoff: $(1)/$(2)/$$file is missing"; exit 1; }; done
 endef
