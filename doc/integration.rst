@@ -169,9 +169,9 @@ Hand-off views
 ==============
 
 The views are built from a clean checkout, and none is committed.
-``make handoff`` builds the five revisions, and ``make handoff-820``,
-``make handoff-850``, ``make handoff-1000``, ``make handoff-850-eco1`` or
-``make handoff-1000-eco1`` builds one:
+``make handoff`` builds the six revisions, and ``make handoff-820``,
+``make handoff-850``, ``make handoff-1000``, ``make handoff-850-eco1``,
+``make handoff-1000-eco1`` or ``make handoff-850-spare`` builds one:
 
 =========  ======================  =========================  ============================
 revision   ``clk_core``            target                     folder
@@ -181,11 +181,14 @@ ECO        850 MHz (1,176 ps)      ``handoff-850``            ``build/handoff/85
 ECO        1 GHz (1,000 ps)        ``handoff-1000``           ``build/handoff/1000/``
 ECO 1      850 MHz (1,176 ps)      ``handoff-850-eco1``       ``build/handoff/850_eco1/``
 ECO 1      1 GHz (1,000 ps)        ``handoff-1000-eco1``      ``build/handoff/1000_eco1/``
+spare      850 MHz (1,176 ps)      ``handoff-850-spare``      ``build/handoff/850_spare/``
 =========  ======================  =========================  ============================
 
 Each folder holds ``ibwt_top/`` for the block and ``ibwt_lane/`` for the lane,
 except the ECO 1 folders, which hold ``ibwt_top/`` alone (section
-"Functional ECO 1").
+"Functional ECO 1"). The spare-cell revision holds both levels, with the top's
+DEF, since a later metal-only change starts from it. Its spare cells
+(``spare_*``) have their inputs tied low and their outputs open.
 Both hold the views below, where ``NAME`` is the folder's name:
 
 =========  ===============================================  ============================

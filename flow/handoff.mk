@@ -31,8 +31,8 @@ define handoff_level
 	  test -s $(HANDOFF_DIR)/$(1)/$(2)/$$file || { echo "handoff: $(1)/$(2)/$$file is missing"; exit 1; }; done
 endef
 
-.PHONY: handoff handoff-820 handoff-850 handoff-1000 handoff-850-eco1 handoff-1000-eco1 handoff-sdc
-handoff: handoff-820 handoff-850 handoff-1000 handoff-850-eco1 handoff-1000-eco1
+.PHONY: handoff handoff-820 handoff-850 handoff-1000 handoff-850-eco1 handoff-1000-eco1 handoff-850-spare handoff-sdc
+handoff: handoff-820 handoff-850 handoff-1000 handoff-850-eco1 handoff-1000-eco1 handoff-850-spare
 
 handoff-820: gds-lane views-lane gds-top views-top
 	$(MAKE) --no-print-directory spef-lane spef-top
@@ -58,6 +58,12 @@ handoff-1000-eco1: gds-top-1000-eco1 views-top-1000-eco1
 	$(MAKE) --no-print-directory spef-top-1000-eco1
 	$(call handoff_level,1000_eco1,ibwt_top,$(TOP1000_ECO1_DIR),$(top1000_eco1_env) FLOW_EXTRA_SDC=$(ECO1000_SDC))
 	cp $(TOP1000_ECO1_DIR)/db/final.def $(HANDOFF_DIR)/1000_eco1/ibwt_top/ibwt_top.def
+
+handoff-850-spare: gds-lane-850-spare views-lane-850-spare gds-top-850-spare views-top-850-spare
+	$(MAKE) --no-print-directory spef-lane-850-spare spef-top-850-spare
+	$(call handoff_level,850_spare,ibwt_lane,$(LANE850_SPARE_DIR),$(lane850_spare_env) FLOW_EXTRA_SDC=$(ECO_SDC))
+	$(call handoff_level,850_spare,ibwt_top,$(TOP850_SPARE_DIR),$(top850_spare_env) FLOW_EXTRA_SDC=$(ECO_SDC))
+	cp $(TOP850_SPARE_DIR)/db/final.def $(HANDOFF_DIR)/850_spare/ibwt_top/ibwt_top.def
 
 handoff-sdc:
 	$(call layout,$(HANDOFF_ENV),flow/mode_sdc.tcl,$(HANDOFF_LOG))
