@@ -2,6 +2,7 @@
 """Traces the scan chains of a routed netlist from scan_in to scan_out."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -337,6 +338,8 @@ def main():
     parser.add_argument("--output", required=True, help="chain table")
     parser.add_argument("--elements", help="every element of every chain, in shift order")
     parser.add_argument("--compare", help="a chain table that must agree with the trace")
+    parser.add_argument("--spare", help="pattern of spare flops that stay off every chain, with D, SI and SE "
+                        "tied low")
     args = parser.parse_args()
 
     try:
@@ -353,6 +356,18 @@ def main():
 
         flops = [instance.name for instance in netlist.instances if SCAN_FLOP.match(instance.cell)]
         missing = [name for name in flops if name not in on_chain]
+        spares = [name for name in missing if args.spare and fnmatch.fnmatchcase(name, args.spare)]
+        if spares:
+            tied = {bit for instance in netlist.instances if instance.cell.startswith("TIELO")
+                    for bit in instance.pins.get("L", [])}
+            by_name = {instance.name: instance for instance in netlist.instances}
+            for name in spares:
+                for pin in ("D", "SI", "SE"):
+                    bits = by_name[name].pins.get(pin, [])
+                    if len(bits) != 1 or bits[0] not in tied:
+                        raise TraceError(f"spare flop {name} is off every chain, but its {pin} is not tied low")
+            print(f"scan_chains: {len(spares)} spare flops off every chain, tied low", file=sys.stderr)
+            missing = [name for name in missing if name not in spares]
         for name in missing[:10]:
             print(f"scan flop on no chain: {name}", file=sys.stderr)
         if missing:
