@@ -9,6 +9,9 @@ SCAN_SHIFT_LANE_NETLIST ?= $(LANE_DIR)/db/final.v
 SCAN_SHIFT_LANE_TABLE ?= $(LANE_DIR)/reports/final.chains.txt
 SCAN_SHIFT_TOP_NETLIST ?= $(TOP_DIR)/db/final.v
 SCAN_SHIFT_CHAINS := 8
+# Spare flops that may stay off every chain, tied low (the spare-cell revision)
+SCAN_SHIFT_SPARE ?=
+SCAN_SHIFT_SPARE_FLAG = $(if $(SCAN_SHIFT_SPARE),--spare '$(SCAN_SHIFT_SPARE)')
 SCAN_SHIFT_SEED ?= 1
 SCAN_SHIFT_THREADS ?= 4
 SCAN_SHIFT_TIMEOUT ?= 900
@@ -70,7 +73,7 @@ SCAN_SHIFT_LANE_DIR := $(SCAN_SHIFT_DIR)/lane
 .PHONY: scan-shift-lane
 scan-shift-lane: $(SCAN_SHIFT_CELLS)
 	@mkdir -p $(SCAN_SHIFT_LANE_DIR)
-	@python3 scripts/scan_chains.py $(SCAN_SHIFT_LANE_NETLIST) --top ibwt_lane --chains $(SCAN_SHIFT_CHAINS) \
+	@python3 scripts/scan_chains.py $(SCAN_SHIFT_LANE_NETLIST) --top ibwt_lane --chains $(SCAN_SHIFT_CHAINS) $(SCAN_SHIFT_SPARE_FLAG) \
 	  --output $(SCAN_SHIFT_LANE_DIR)/lane_chains.txt --compare $(SCAN_SHIFT_LANE_TABLE); \
 	  echo $$? > $(SCAN_SHIFT_LANE_DIR)/trace.status
 	$(call scan_shift_sim,$(SCAN_SHIFT_LANE_DIR),$(SCAN_SHIFT_LANE_NETLIST),$(SCAN_SHIFT_LANE_TABLE),,$(SCAN_SHIFT_LANE_DIR)/trace.status)
@@ -85,7 +88,7 @@ SCAN_SHIFT_TOP_TABLE := $(SCAN_SHIFT_DIR)/top_chains.txt
 scan-shift-top: $(SCAN_SHIFT_CELLS)
 	@mkdir -p $(SCAN_SHIFT_TOP_DIR)
 	@rm -f $(SCAN_SHIFT_TOP_TABLE)
-	@python3 scripts/scan_chains.py $(SCAN_SHIFT_TOP_NETLIST) --top ibwt_top --chains $(SCAN_SHIFT_CHAINS) \
+	@python3 scripts/scan_chains.py $(SCAN_SHIFT_TOP_NETLIST) --top ibwt_top --chains $(SCAN_SHIFT_CHAINS) $(SCAN_SHIFT_SPARE_FLAG) \
 	  --block ibwt_lane=$(SCAN_SHIFT_LANE_TABLE) --output $(SCAN_SHIFT_TOP_TABLE) \
 	  --elements $(SCAN_SHIFT_DIR)/top_chains.elements.txt; \
 	  echo $$? > $(SCAN_SHIFT_TOP_DIR)/trace.status
