@@ -99,3 +99,20 @@ picture-spare: scripts/eco_picture.py
 	$(PYTHON_EXE) scripts/eco_picture.py --def $(TOP850_SPARE_DIR)/db/final.def --changed $(TOP850_SPARE_DIR)/reports/spare.changed.txt \
 	  $(addprefix --lef ,$(CELL_LEFS) $(SLVT_LEF) $(MACRO_LEFS) $(LANE850_SPARE_DIR)/views/ibwt_lane.lef) --mark 3 \
 	  --out $(TOP850_SPARE_DIR)/ibwt_top_spare.png
+
+# Flat timing with four spare lanes, and scan shift through the spare netlists
+FLAT850_SPARE_DIR := $(CHECKS_DIR)/flat_timing_850_spare
+flat850_spare_env = $(top850_spare_env) FLOW_CHECK_DIR=$(FLAT850_SPARE_DIR) FLOW_LANE_BUILD=$(LANE850_SPARE_DIR) \
+  FLOW_EXTRA_SDC=$(ECO_SDC) FLOW_MODE=$(word 1,$(subst _, ,$(1))) FLOW_CORNER=$(word 2,$(subst _, ,$(1)))
+.PHONY: flat-timing-850-spare $(addprefix flat-timing-850-spare-,$(FLAT_RUNS)) scan-shift-850-spare
+flat-timing-850-spare: $(addprefix flat-timing-850-spare-,$(FLAT_RUNS))
+$(addprefix flat-timing-850-spare-,$(FLAT_RUNS)): flat-timing-850-spare-%:
+	@rm -f $(FLAT850_SPARE_DIR)/$*.log
+	$(call layout,$(call flat850_spare_env,$*),flow/top/flat_timing.tcl,$(FLAT850_SPARE_DIR)/$*.log)
+	@grep -q '^FLAT TIMING PASS' $(FLAT850_SPARE_DIR)/$*.log || \
+	  { echo "flat-timing-850-spare-$*: no pass line in $(FLAT850_SPARE_DIR)/$*.log"; exit 1; }
+
+scan-shift-850-spare: $(TOP850_SPARE_DIR)/db/7_route.odb $(LANE850_SPARE_DIR)/db/final.odb
+	$(MAKE) --no-print-directory scan-shift-lane scan-shift-top SCAN_SHIFT_DIR=$(CHECKS_DIR)/scan_shift_850_spare \
+	  SCAN_SHIFT_TOP_NETLIST=$(TOP850_SPARE_DIR)/db/final.v SCAN_SHIFT_LANE_NETLIST=$(LANE850_SPARE_DIR)/db/final.v \
+	  SCAN_SHIFT_SPARE='spare_*' 
