@@ -280,19 +280,23 @@ show each fix.
        reaches it. Gating the start with the stop bit as a level would also
        keep the input blocked after software writes ENGINE_EN = 1 again.
      - serious
-     - The distributor opens a stop window in the cycle before a flagged
-       order entry is pushed and holds it only until ENGINE_EN has fallen.
-       The register block arms the stop from the bit's value in that same
-       cycle, so both sides always decide alike.
+     - The distributor blocks the start for two cycles only: in the flagged
+       page's last cycle, from its state and header error flag, and in the
+       push cycle, from the bit's value in the cycle before. ENGINE_EN is
+       low from the next cycle. The register block arms the stop from that
+       same value, so both sides always decide alike. A first version kept a
+       window flop set from the flags' next values, which put the input port
+       on the path to ``in_tready``, 410 ps short at 850 MHz in a trial of
+       the layout change.
      - bench rows for a flagged page of each kind followed back to back by
-       another, and for re-enable; the hand mutants of the window
+       another, and for re-enable; the hand mutants of both stop cycles
    * - M2
      - The ECO 1 tap that the stop would use is the ERROR_PAGES gate enable,
        which is also high during a core reset. Unqualified, a reset would
        clear ENGINE_EN, whose reset value is 1.
      - serious
-     - The stop term is qualified with NOT core reset, and STOP_ON_ERROR and
-       the stop window take 0 in a reset.
+     - The stop term is qualified with NOT core reset, and STOP_ON_ERROR
+       takes 0 in a reset.
      - bench row for a core reset with the bit set in mid-traffic, with an
        access in the first cycle after it
    * - M3

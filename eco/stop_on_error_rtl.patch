@@ -85,89 +85,29 @@
  
    // The lane choice is registered together with in_tready, so a header is
    // always sent to the lane that was open when in_tready was raised.
-@@ -181,6 +185,9 @@
-   reg         beat_header;
-   reg  [1:0]  beat_lane;
-   reg [127:0] beat_data;
-+  wire        beat_last_next;
-+
-+  assign beat_last_next = forward && beat_is_last && (state != STATE_IDLE);
- 
-   always @(posedge clk_core) begin
-     if (core_reset) begin
-@@ -190,7 +197,7 @@
-       beat_lane   <= 2'd0;
-     end else begin
-       beat_valid  <= forward;
--      beat_last   <= forward && beat_is_last && (state != STATE_IDLE);
-+      beat_last   <= beat_last_next;
-       beat_header <= header_taken;
-       beat_lane   <= (state == STATE_IDLE) ? select_lane : page_lane;
-     end
-@@ -215,11 +222,38 @@
-   reg  short_page;
-   reg  long_page;
-   reg  header_error;
-+  reg  short_page_next;
-+  reg  long_page_next;
-+  reg  header_error_next;
-   wire origin_too_large;
- 
-   assign origin_too_large = (beat_data[15:10] != 6'd0) || (beat_data[31:26] != 6'd0) ||
-                             (beat_data[47:42] != 6'd0) || (beat_data[63:58] != 6'd0);
- 
-+  // Next values of the flags, for the stop below. They repeat the flops'
-+  // conditions, because the flops keep the form of the routed top's synthesis.
-+  always @(*) begin
-+    short_page_next   = short_page;
-+    long_page_next    = long_page;
-+    header_error_next = header_error;
-+    if (header_taken) begin
-+      short_page_next = in_tlast;
-+      long_page_next  = 1'b0;
-+    end else if (accept && state == STATE_PAGE) begin
-+      if (early_end) begin
-+        short_page_next = 1'b1;
-+      end
-+      if (beat_is_last && !in_tlast) begin
-+        long_page_next = 1'b1;
-+      end
-+    end
-+    if (header_taken) begin
-+      header_error_next = 1'b0;
-+    end else if (beat_valid && beat_header && origin_too_large) begin
-+      header_error_next = 1'b1;
-+    end
-+  end
-+
-   always @(posedge clk_core) begin
-     if (core_reset) begin
-       short_page   <= 1'b0;
-@@ -245,6 +279,28 @@
+@@ -245,6 +249,26 @@
      end
    end
  
 +  // stop on error
-+  // With STOP_ON_ERROR set, no header is taken from the cycle before a
-+  // flagged page's order entry is pushed, so the page right behind it stays
-+  // out. The window holds the stop until the register block has cleared
-+  // ENGINE_EN, which then keeps the input stopped until it is written 1.
-+  wire push_flagged_next;
-+  wire stop_set;
-+  reg  stop_window;
-+
-+  assign push_flagged_next = !core_reset && beat_last_next &&
-+                             (header_error_next || long_page_next || short_page_next);
-+  assign stop_set   = stop_on_error && push_flagged_next;
-+  assign stop_block = stop_set || stop_window;
++  // With STOP_ON_ERROR set, no header is taken after a flagged page, from its
++  // last cycle until ENGINE_EN has fallen. In the last cycle the stop comes
++  // from the state and the header error flag alone. That is enough because
++  // can_start is read only in a page's last cycle, and it keeps in_tvalid off
++  // the path to in_tready. In the push cycle the armed copy of the bit
++  // decides, as in the register block, and from the next cycle ENGINE_EN is
++  // low.
++  reg  stop_armed;
++  wire stop_last;
++  wire stop_push;
 +
 +  always @(posedge clk_core) begin
-+    if (core_reset) begin
-+      stop_window <= 1'b0;
-+    end else begin
-+      stop_window <= stop_set || (stop_window && engine_en);
-+    end
++    stop_armed <= stop_on_error;
 +  end
++
++  assign stop_last  = stop_on_error && ((state == STATE_PAD) || (state == STATE_PAGE && header_error));
++  assign stop_push  = stop_armed && order_push && (order_flags != 3'd0);
++  assign stop_block = stop_last || stop_push;
 +
    assign order_push  = beat_valid && beat_last;
    assign order_lane  = beat_lane;
