@@ -26,8 +26,6 @@ fi
 test -n "$TESTS" || { echo "eco2-mutants: no runs"; exit 1; }
 
 # Mutants: name, file, sed edit
-# The window held through a reset starts at 0 rather than X, so that only a
-# stop in the first cycle of a reset shows it and not the four-state start.
 mutants=(
   "control|-|-"
   "ECO 1 register block|ibwt_regs.v|eco1"
@@ -40,24 +38,21 @@ mutants=(
   "bit from request_data[2]|ibwt_regs.v|s/stop_on_error <= request_data\[1\];/stop_on_error <= request_data[2];/"
   "read bit in ERROR, not CTRL|ibwt_regs.v|s/lane_en, 2'd0, stop_on_error, engine_en}/lane_en, 3'd0, engine_en}/; s/read_value = {29'd0, error_bits};/read_value = {29'd0, error_bits} | {30'd0, stop_on_error, 1'b0};/"
   "read without the word-0 AND|ibwt_regs.v|s/core_rdata <= read_value;/core_rdata <= read_value | {30'd0, stop_on_error, 1'b0};/"
-  "window as a level|ibwt_distributor.v|s/stop_window <= stop_set || (stop_window \&\& engine_en);/stop_window <= stop_set || stop_window;/"
-  "window not cleared by reset|ibwt_distributor.v|s/      stop_window <= 1'b0;/      stop_window <= stop_window \&\& engine_en;/"
-  "window held through a reset from a known start|ibwt_distributor.v|s/      stop_window <= 1'b0;/      stop_window <= (stop_window === 1'b1) \&\& engine_en;/"
-  "no window, stop_set alone|ibwt_distributor.v|s/assign stop_block = stop_set || stop_window;/assign stop_block = stop_set;/"
-  "window without its hold term|ibwt_distributor.v|s/stop_window <= stop_set || (stop_window \&\& engine_en);/stop_window <= stop_set;/"
-  "push_flagged_next without long_page|ibwt_distributor.v|s/(header_error_next || long_page_next || short_page_next)/(header_error_next || short_page_next)/"
-  "push_flagged_next without short_page|ibwt_distributor.v|s/(header_error_next || long_page_next || short_page_next)/(header_error_next || long_page_next)/"
-  "push_flagged_next without header_error|ibwt_distributor.v|s/(header_error_next || long_page_next || short_page_next)/(long_page_next || short_page_next)/"
-  "push_flagged_next from the current flags|ibwt_distributor.v|s/(header_error_next || long_page_next || short_page_next)/(header_error || long_page || short_page)/"
-  "stop_set without the next beat_last|ibwt_distributor.v|s/!core_reset \&\& beat_last_next \&\&/!core_reset \&\& beat_last \&\&/"
+  "no stop in the page's last cycle|ibwt_distributor.v|s/assign stop_block = stop_last || stop_push;/assign stop_block = stop_push;/"
+  "no stop in the push cycle|ibwt_distributor.v|s/assign stop_block = stop_last || stop_push;/assign stop_block = stop_last;/"
+  "stop held as a level|ibwt_distributor.v|s/assign stop_block = stop_last || stop_push;/assign stop_block = stop_last || stop_push || (stop_on_error \&\& !engine_en);/"
+  "last cycle without the short page state|ibwt_distributor.v|s/((state == STATE_PAD) || (state == STATE_PAGE \&\& header_error))/(state == STATE_PAGE \&\& header_error)/"
+  "last cycle without the header error|ibwt_distributor.v|s/((state == STATE_PAD) || (state == STATE_PAGE \&\& header_error))/(state == STATE_PAD)/"
+  "push cycle with the bit, not its armed copy|ibwt_distributor.v|s/assign stop_push  = stop_armed \&\&/assign stop_push  = stop_on_error \&\&/"
+  "push cycle on every push|ibwt_distributor.v|s/ \&\& order_push \&\& (order_flags != 3'd0);/ \&\& order_push;/"
 )
 # Two mutants change no port and no register read, so they must survive.
 # Without the reset term the stop clears ENGINE_EN in the first cycle of a
 # core reset, but the reset lasts at least 16 cycles and sets it again in the
-# second, while reads wait for the reset's end and in_tready is held low.
-# Without the hold term the window ends one cycle early, in the cycle in
-# which ENGINE_EN already reads 0.
-equivalent_names="stop not qualified by core reset|window without its hold term"
+# second, while reads wait for the reset's end and in_tready is held low. A
+# stop held while ENGINE_EN is low changes nothing, since can_start already
+# needs ENGINE_EN.
+equivalent_names="stop not qualified by core reset|stop held as a level"
 
 rm -rf $work && mkdir -p $work
 rtl_files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $design) || exit 1
