@@ -44,6 +44,9 @@ SIGNOFF_FLAGS=--record`` on a clean clone of fc23cb0 (288 minutes), all
 eight configurations in one pass with the five top sign-offs in turn; they
 repeated every figure of R35 to R40 and of R46 and R48, and their databases
 have the SHA-256 in ``sha256_fc23cb0.txt`` (``eco1.rst``, section 9).
+Rows marked spare are the spare-cell revision of the 850 MHz line
+(``spare.rst``): R57 and R58 give the spare stages' own timing on extracted
+wires, and R59 and R60 the sign-offs with ``--record``, all at 9640126.
 
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================
 run    level  commit    stage reached   WNS     TNS       hold    overflow   DRC    cell area um2   record
@@ -104,4 +107,8 @@ R53    lane   fc23cb0   sign-off 1000   +27.5   0         +15.2   n/a        0  
 R54    top    fc23cb0   sign-off 1000   +36.4   0         +7.6    n/a        0      1,812           ``eco1.rst``
 R55    top    fc23cb0   sign-off E1     +73.5   0         +7.6    n/a        0      1,839           ``eco1.rst``
 R56    top    fc23cb0   sign-off E1     +35.6   0         +7.6    n/a        0      1,839           ``eco1.rst``
+R57    lane   9640126   spare stage     +118.2  0         +13.6   n/a        n/a    4,772           ``spare.rst``
+R58    top    9640126   spare stage     +70.6   0         +7.9    n/a        n/a    1,871           ``spare.rst``
+R59    lane   9640126   sign-off spare  +125.4  0         +14.7   n/a        0      4,772           ``spare.rst``
+R60    top    9640126   sign-off spare  +72.7   0         +7.6    n/a        0      1,871           ``spare.rst``
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================

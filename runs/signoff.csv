@@ -38,6 +38,19 @@ ibwt_lane-850,setup_slack_ns,0.125398
 ibwt_lane-850,synth_cells,26455
 ibwt_lane-850,timed_endpoints,25356
 ibwt_lane-850,wire_length_um,250123
+ibwt_lane-850-spare,bench_bytes_per_kcycle,3443
+ibwt_lane-850-spare,cell_area_um2,4772.27
+ibwt_lane-850-spare,core_area_um2,29003.7
+ibwt_lane-850-spare,die_area_um2,29745.1
+ibwt_lane-850-spare,excepted_endpoints,0
+ibwt_lane-850-spare,exceptions,4
+ibwt_lane-850-spare,hold_slack_ns,0.014728
+ibwt_lane-850-spare,period_ns,1.176
+ibwt_lane-850-spare,power_mw,88.0715
+ibwt_lane-850-spare,setup_slack_ns,0.125393
+ibwt_lane-850-spare,synth_cells,26455
+ibwt_lane-850-spare,timed_endpoints,25356
+ibwt_lane-850-spare,wire_length_um,250807
 ibwt_top,bench_bytes_per_kcycle,3443
 ibwt_top,cell_area_um2,1812.37
 ibwt_top,core_area_um2,141916
@@ -108,3 +121,17 @@ ibwt_top-850-eco1,setup_slack_ns,0.073533
 ibwt_top-850-eco1,synth_cells,7398
 ibwt_top-850-eco1,timed_endpoints,11578
 ibwt_top-850-eco1,wire_length_um,459568
+ibwt_top-850-spare,bench_bytes_per_kcycle,3443
+ibwt_top-850-spare,cell_area_um2,1871.45
+ibwt_top-850-spare,core_area_um2,141916
+ibwt_top-850-spare,die_area_um2,252385
+ibwt_top-850-spare,excepted_endpoints,222
+ibwt_top-850-spare,exceptions,12
+ibwt_top-850-spare,hold_slack_ns,0.007619
+ibwt_top-850-spare,max_delays_ns,2.3955
+ibwt_top-850-spare,period_ns,1.176
+ibwt_top-850-spare,power_mw,397.251
+ibwt_top-850-spare,setup_slack_ns,0.072723
+ibwt_top-850-spare,synth_cells,7398
+ibwt_top-850-spare,timed_endpoints,11578
+ibwt_top-850-spare,wire_length_um,459768

@@ -86,6 +86,41 @@ which gave the same figures and verdicts:
 | scan | chains shifted through the final netlists | chain 0 3,150 flops (was 3,118), all shifted | the same | `make scan-shift-eco1` at 0e11ea1 and in `make signoff` at fc23cb0 |
 | sign-off | SIGNOFF PASS | not signed off: OPEN (levels) | not signed off: OPEN (levels) | R55, R56 at fc23cb0 |
 
+The spare-cell revision of the 850 MHz line (islands of spare cells in the
+routed 850 MHz lane and 850 MHz ECO 1 top, [runs/spare.rst](runs/spare.rst))
+was judged by R59 and R60 at 9640126. The metal-only ECO 2 (STOP_ON_ERROR) on
+its top is specified, patched into copies of the RTL and bench, and tested; its
+layout change is not yet made:
+
+| target | specification | 850 MHz spare lane | 850 MHz spare top | run, commit |
+|---|---|---|---|---|
+| spare islands | generic mix on a grid and beside control logic, about 1 to 2% of the standard-cell area | 72 islands, 959 cells, 90.26 um2 (1.93%), 23 flops; every row site within 22.8 um of an island | 24 islands, 325 cells, 32.03 um2 (1.74%), 13 flops; within 59.2 um | `make spare-lane spare-top` at 9640126 |
+| spare flops | ungated `clk_core` leaves only, at most two a leaf | 15 leaves, slow slew at most 38.3 ps | 11 leaves, slow slew at most 48.8 ps | R57, R58 at 9640126 |
+| flat timing, scan shift | no negative slack; every chain shifted | every chain shifted | flat func setup +70.6 ps, hold +7.9 ps, both modes and corners pass; every chain shifted | `make flat-timing-850-spare scan-shift-850-spare` at 935419d |
+| core clock | 850 MHz (1,176 ps) | setup +125.4 ps | setup +72.7 ps (ECO 1: +73.5 ps) | R59, R60 at 9640126 |
+| hold | no negative slack | +14.7 ps | +7.6 ps | R59, R60 at 9640126 |
+| frozen layout | ports, logic, clock tree, placement, pins and outline kept, spare cells excepted | passed: 959 added, 0 removed, resized or moved, 116 nets rerouted | passed: 325 added, 0 removed, resized or moved, 45 nets rerouted | R59, R60 at 9640126 |
+| equivalence | the frozen RTL (lane), the ECO 1 patched RTL (top) | passed | passed | R59, R60 at 9640126 |
+| power, IR drop | estimate; 1% lane, 2% top | 88.07 mW, 0.52% | 397.25 mW, 1.58% | R59, R60 at 9640126 |
+| DRC, LVS | clean | clean | clean | R59, R60 at 9640126 |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | 25 of 30 (lane tool item); 100% and 100% | 28 of 30, 18 of 20; 100% and 100% | R59, R60 at 9640126 |
+| sign-off | SIGNOFF PASS | not signed off: OPEN (mutants, the lane's tool item) | not signed off: OPEN (levels, waiting on the spare lane) | R59, R60 at 9640126 |
+
+ECO 2 so far: CTRL bit 1 STOP_ON_ERROR in the interface document (bit, example,
+seven simultaneous-events rows, revisions), the reference model (37 tests
+pass), the RTL patch (synthesis 7,503 cells against ECO 1's 7,410), and the
+bench patch, which passes its twelve runs in the sign-off's bench check. Of 17
+hand mutants of the new logic (`make eco2-mutants`), 14 are caught with named
+BENCH FAIL lines, two are argued equivalent (not proved), and one survives: a
+stop in the push cycle of every page, with the bit set, which only delays
+`in_tready` by one cycle after a good page. It is a listed miss until the
+bench checks `in_tready`'s timing after good pages with the bit set. A first
+trial of the layout change found the input port on the path to `in_tready`
+410 ps short, so the distributor's stop now comes from registers only; a
+second trial, with the stop logic spread over spares up to 100 um apart, left slew
+and setup misses on long spare nets, so the layout change is not yet
+committed. CI runs the ECO 2 bench.
+
 ## Status
 
 No level of any revision is signed off. Every check of the eight sign-off runs
@@ -120,6 +155,22 @@ Open at each level: 820 MHz lane (mutants), 820 MHz top (levels); 850 MHz lane
 (mutants, frozen), 850 MHz top (frozen, levels); 1 GHz lane (mutants), 1 GHz
 top (levels); 850 MHz ECO 1 top and 1 GHz ECO 1 top (levels). Timing, IR drop,
 DRC, LVS and every other check pass at all eight.
+
+The spare-cell revision's lane ends OPEN on the lane's mutant item, and its
+top on its levels check, which waits on that lane (both in
+[signoff/pending](signoff/pending)). Still open for the spare-cell and ECO 2
+work: the metal-only ECO 2 change on the routed spare top, with its sign-off
+(`signoff/ibwt_top-850-eco2.toml` has no `[frozen]` table yet), equivalence,
+flat timing, scan shift, power and pictures, and a bench check for the
+surviving ECO 2 mutant; `make signoff` still runs the eight
+configurations of release 1.2, the two spare configurations run by their own
+targets, and the ECO 2 top has no layout yet; no whole run of eleven configurations, and no release 1.3. A
+clean clone of a93568e rebuilt every release 1.2 database to the SHA-256 of
+[runs/sha256_fc23cb0.txt](runs/sha256_fc23cb0.txt) and both spare levels to
+the judged ones, in 759 s without sign-off. The spare top's sign-off took 55
+minutes and at most 19.9 GB in one process (R60); CI passed on a clean clone
+of 1afb427, whose files differ from the landing commit's in records only, in
+1,079 s (18.0 min).
 
 The whole `make signoff SIGNOFF_FLAGS=--record` of all eight configurations
 on a clean clone of fc23cb0 with an empty HOME (R49 to R56) ran in 288
@@ -201,7 +252,7 @@ Release 1.0 is commit 13619c5 (820 and 850 MHz, R17 to R20).
 | `constraints/` | SDC for the functional and shift modes of each level, and the 850 MHz and 1 GHz additions |
 | `flow/` | the Tcl flow: library, and the stages of each level |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `eco/` | the timing ECO rounds to 850 MHz and to 1 GHz, their analysis scripts, the ECO 1 script and the RTL and bench patches that make applies to copies, and make includes |
+| `eco/` | the timing ECO rounds to 850 MHz and to 1 GHz, their analysis scripts, the ECO 1 script, the spare-cell script, the ECO 1 and ECO 2 RTL and bench patches that make applies to copies, and make includes |
 | `scripts/` | the project's own checks (floorplan and scan targets, Vt share, scan chain trace, ECO limits, macro monitor generator) and the release's SHA-256 list |
 | `signoff/`, `designs/` | sign-off configurations and design descriptions |
 | `doc/` | specification, interface, design review and integration notes |
@@ -218,7 +269,7 @@ and equivalence, plus OpenROAD, Verilator, Python 3 and GNU make. Only a
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-tests, bench, coverage and mutants at both levels and of the patched ECO 1 top, the lane to GDS and its views, both flows through placement with their floorplan checks, equivalence of the placed lane, early sign-off of both levels, Vt share, the four-state reset check, the scan shift through the routed lane, the later revisions' design descriptions and the macro monitor |
+| `make ci` | the test command: model self-tests, bench, coverage and mutants at both levels and of the patched ECO 1 top, the bench of the patched ECO 2 top, the lane to GDS and its views, both flows through placement with their floorplan checks, equivalence of the placed lane, early sign-off of both levels, Vt share, the four-state reset check, the scan shift through the routed lane, the later revisions' design descriptions and the macro monitor |
 | `make place-lane`, `make place-top` | synthesis, floorplan, power grid, scan swap and placement of one level |
 | `make gds-lane`, `make gds-top` | each level through clock tree, routing and fill to GDS |
 | `make views-lane`, `make views-top`, `make spef-lane`, `make spef-top` | LEF and Liberty for each corner of both levels, and SPEF of both levels |
@@ -235,7 +286,10 @@ and equivalence, plus OpenROAD, Verilator, Python 3 and GNU make. Only a
 | `make eco1-top-850`, `make eco1-top-1000` | the ECO 1 change on the routed 850 MHz and 1 GHz tops (`eco/first_error.tcl`) |
 | `make check-eco1`, `make equiv-eco1`, `make scan-shift-eco1`, `make flat-timing-850-eco1`, `make flat-timing-1000-eco1` | the change's limits against each routed top, equivalence with the patched RTL (and the unchanged top's seen difference), scan shift and flat timing of both ECO 1 tops |
 | `make function-top-eco1`, `make signoff-top-850-eco1`, `make signoff-top-1000-eco1` | bench, coverage and mutants of the patched top, and the sign-off of each ECO 1 top |
-| `make handoff`, `make handoff-820`, `make handoff-850`, `make handoff-1000`, `make handoff-850-eco1`, `make handoff-1000-eco1` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels for one or all revisions (the ECO 1 tops with their DEF), under `build/handoff/` |
+| `make handoff`, `make handoff-820`, `make handoff-850`, `make handoff-1000`, `make handoff-850-eco1`, `make handoff-1000-eco1`, `make handoff-850-spare` | GDS, LEF, Liberty, netlist, one SPEF and SDC of both levels for one or all revisions (the ECO 1 and spare tops with their DEF), under `build/handoff/` |
+| `make spare-lane`, `make spare-top`, `make views-lane-850-spare`, `make gds-top-850-spare`, `make picture-spare` | the spare-cell islands in the routed 850 MHz lane and 850 MHz ECO 1 top (`eco/spare.tcl`), their views, GDS and pictures |
+| `make signoff-lane-850-spare`, `make signoff-top-850-spare`, `make handoff-850-spare` | the sign-off and hand-off of the spare-cell revision |
+| `make eco2-sources`, `make synth-eco2`, `make bench-top-eco2`, `make function-top-eco2`, `make eco2-mutants` | the ECO 2 patched copies under `build/eco2/src/`, their synthesis, the bench alone or with coverage and mutants, and the hand mutants of the new logic |
 | `make macro-watch` | the top testbench with a monitor of every lane macro's enables |
 | `make flat-timing`, `make flat-timing-850`, `make flat-timing-1000` | flat timing of the routed top with its four lanes, in both modes at the slow and fast corners, at each revision's period |
 | `make scan-shift` | a pattern shifted through every chain of the routed lane and top netlists |
