@@ -3,8 +3,9 @@
 # each corner, the final netlist, one SPEF and the SDC of each mode. One set of
 # extraction rules serves every corner, so the corners' SPEF files are the same
 # bytes; the hand-off takes one and stops if they ever differ.
-# The ECO 1 revisions change the top alone, so their folders hold the top, with
-# its DEF as well, and take the lane from the revision that they were made on.
+# The ECO 1 and ECO 2 revisions change the top alone, so their folders hold the
+# top, with its DEF as well, and take the lane from the revision that they were
+# made on.
 
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := slow typical fast
@@ -31,8 +32,9 @@ define handoff_level
 	  test -s $(HANDOFF_DIR)/$(1)/$(2)/$$file || { echo "handoff: $(1)/$(2)/$$file is missing"; exit 1; }; done
 endef
 
-.PHONY: handoff handoff-820 handoff-850 handoff-1000 handoff-850-eco1 handoff-1000-eco1 handoff-850-spare handoff-sdc
-handoff: handoff-820 handoff-850 handoff-1000 handoff-850-eco1 handoff-1000-eco1 handoff-850-spare
+.PHONY: handoff handoff-820 handoff-850 handoff-1000 handoff-850-eco1 handoff-1000-eco1 handoff-850-spare handoff-850-eco2 \
+  handoff-sdc
+handoff: handoff-820 handoff-850 handoff-1000 handoff-850-eco1 handoff-1000-eco1 handoff-850-spare handoff-850-eco2
 
 handoff-820: gds-lane views-lane gds-top views-top
 	$(MAKE) --no-print-directory spef-lane spef-top
@@ -64,6 +66,10 @@ handoff-850-spare: gds-lane-850-spare views-lane-850-spare gds-top-850-spare vie
 	$(call handoff_level,850_spare,ibwt_lane,$(LANE850_SPARE_DIR),$(lane850_spare_env) FLOW_EXTRA_SDC=$(ECO_SDC))
 	$(call handoff_level,850_spare,ibwt_top,$(TOP850_SPARE_DIR),$(top850_spare_env) FLOW_EXTRA_SDC=$(ECO_SDC))
 	cp $(TOP850_SPARE_DIR)/db/final.def $(HANDOFF_DIR)/850_spare/ibwt_top/ibwt_top.def
+handoff-850-eco2: gds-top-850-eco2 views-top-850-eco2
+	$(MAKE) --no-print-directory spef-top-850-eco2
+	$(call handoff_level,850_eco2,ibwt_top,$(TOP850_ECO2_DIR),$(top850_eco2_env) FLOW_EXTRA_SDC=$(ECO_SDC))
+	cp $(TOP850_ECO2_DIR)/db/final.def $(HANDOFF_DIR)/850_eco2/ibwt_top/ibwt_top.def
 
 handoff-sdc:
 	$(call layout,$(HANDOFF_ENV),flow/mode_sdc.tcl,$(HANDOFF_LOG))

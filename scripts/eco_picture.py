@@ -6,8 +6,9 @@ files for their sizes. Macros and lane blocks are drawn in grey, every other
 standard cell in dark grey, and each changed cell (the last word of each line
 of the rounds' lists) as a red box grown to at least --mark um a side, so that
 it shows at the picture's scale. SLVT cells among the changed ones are drawn
-in yellow. Fill and tap cells are left out. Run with a Python that has the
-klayout module.
+in yellow. With --nets, the routed wires of the nets listed (the first word
+of each line) are drawn in blue. Fill and tap cells are left out. Run with a
+Python that has the klayout module.
 """
 
 import argparse
@@ -44,6 +45,7 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--def", dest="def_path", required=True)
 parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--changed", required=True)
+parser.add_argument("--nets", help="file of net names whose wires are drawn")
 parser.add_argument("--mark", type=float, default=1.0)
 parser.add_argument("--width", type=int, default=900)
 parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
@@ -68,7 +70,8 @@ dbu = int(units.group(1))
 layout = db.Layout()
 layout.dbu = 1.0 / dbu
 top = layout.create_cell("picture")
-layer = {name: layout.layer(number, 0) for number, name in enumerate(["outline", "block", "cell", "changed", "slvt"], 1)}
+layer = {name: layout.layer(number, 0)
+         for number, name in enumerate(["outline", "block", "cell", "changed", "slvt", "net"], 1)}
 # The die: two corners of a rectangle, or the corners of a rectilinear polygon
 points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die.group(1))]
 if len(points) == 2:
@@ -112,12 +115,43 @@ missing = changed - found
 if missing:
     fail(f"{len(missing)} changed instances are not in {args.def_path}, first {sorted(missing)[0]}")
 
+# Wires of the listed nets, each segment as a path of --mark / 3 um
+wires = 0
+if args.nets:
+    with open(args.nets) as file:
+        wanted = {line.split()[0] for line in file if line.strip()}
+    if not wanted:
+        fail("no net in " + args.nets)
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not nets:
+        fail(args.def_path + " has no NETS section")
+    drawn = set()
+    width = max(1, int(args.mark * dbu / 3))
+    for statement in nets.group(1).split(";"):
+        match = re.match(r"\s*-\s+(\S+)", statement)
+        if not match or match.group(1) not in wanted:
+            continue
+        drawn.add(match.group(1))
+        for part in re.split(r"\+\s*ROUTED|\bNEW\b", statement)[1:]:
+            points, x, y = [], None, None
+            for px, py in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", part.split("RECT")[0]):
+                x = x if px == "*" else int(px)
+                y = y if py == "*" else int(py)
+                points.append(db.Point(x, y))
+            if len(points) > 1:
+                top.shapes(layer["net"]).insert(db.Path(points, width))
+                wires += 1
+    missing = wanted - drawn
+    if missing:
+        fail(f"{len(missing)} listed nets are not in {args.def_path}, first {sorted(missing)[0]}")
+
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 index = view.show_layout(layout, False)
+# The wires go under the marks
 colors = {"outline": (0x000000, 0, 1), "block": (0xb8b8b8, 0, 1), "cell": (0x808080, 0, 0),
-          "changed": (0xe00000, 0, 1), "slvt": (0xe0b000, 0, 1)}
+          "net": (0x0050e0, 0, 1), "changed": (0xe00000, 0, 1), "slvt": (0xe0b000, 0, 1)}
 for name, (color, pattern, width) in colors.items():
     props = lay.LayerPropertiesNode()
     props.source = f"{list(layer).index(name) + 1}/0@{index + 1}"
@@ -138,4 +172,4 @@ else:
     height = int(args.width * (y1 - y0) / (x1 - x0))
 view.save_image(args.out, args.width, height)
 print(f"eco_picture: {len(found)} changed cells marked, "
-      f"{sum(1 for _ in top.shapes(layer['slvt']).each())} of them SLVT, in {args.out}")
+      f"{sum(1 for _ in top.shapes(layer['slvt']).each())} of them SLVT, {wires} wire segments drawn, in {args.out}")

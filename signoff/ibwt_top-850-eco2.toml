@@ -35,6 +35,12 @@ gds = "build/lane850_spare/final.gds"
 lib = { slow = "build/lane850_spare/views/ibwt_lane_slow.lib", typical = "build/lane850_spare/views/ibwt_lane_typical.lib", fast = "build/lane850_spare/views/ibwt_lane_fast.lib" }
 report = "build/signoff/ibwt_lane-850-spare.full/report.json"
 
+# The change is made in metal on the routed spare top
+[frozen]
+start = "build/top850_spare/db/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "ECO 2 is a metal-only change of the routed spare-cell top: spare cells of the islands and their tie nets are wired into the new logic, and only the touched nets are routed again, so every cell, fill included, keeps its master and place, and the ports, pins, outline and clock tree are kept. The three spare flops that it uses were already sinks of their clk_core leaves"
+
 # The revision's own target
 [[goal]]
 figure = "period_ns"
