@@ -9,17 +9,18 @@
  
    localparam int KIND_NORMAL = 0;
    localparam int KIND_SHORT = 1;
-@@ -142,6 +144,9 @@
+@@ -142,6 +144,10 @@
    int pages_sent;
    int flagged_sent;
    int first_error_page;
 +  longint last_end_cycle;
 +  longint tlast_cycle;
 +  longint ready_high_cycle;
++  longint ready_low_cycle;
  
    // Stream controls
    int in_gap_percent;
-@@ -249,6 +254,7 @@
+@@ -249,6 +255,7 @@
    // Input driver
    bit driver_flushed;
    longint flush_cycle;
@@ -27,7 +28,7 @@
  
    always @(posedge clk_core) begin
      core_cycle <= core_cycle + 1;
-@@ -270,6 +276,7 @@
+@@ -270,6 +277,7 @@
        if (input_page_end[0]) begin
          page_end_cycles.push_back(core_cycle + input_end_delay[0]);
          page_end_flagged.push_back(input_end_flagged[0]);
@@ -35,7 +36,7 @@
        end
        beats_accepted++;
        void'(input_data.pop_front());
-@@ -280,7 +287,7 @@
+@@ -280,7 +288,7 @@
        void'(input_end_flagged.pop_front());
      end
  
@@ -44,14 +45,16 @@
        // The sender abandons its page at a core reset and starts again with a header.
        driver_flushed = 1'b1;
        flush_cycle = core_cycle;
-@@ -308,6 +315,16 @@
+@@ -308,6 +316,18 @@
      end
    end
  
-+  // Last cycles of in_tready high and of an accepted in_tlast
++  // Last cycles of in_tready high and low, and of an accepted in_tlast
 +  always @(posedge clk_core) begin
 +    if (in_tready === 1'b1) begin
 +      ready_high_cycle = core_cycle;
++    end else begin
++      ready_low_cycle = core_cycle;
 +    end
 +    if (checks_on && in_tvalid && in_tready && in_tlast) begin
 +      tlast_cycle = core_cycle;
@@ -61,7 +64,7 @@
    // Output monitor
    always @(posedge clk_core) begin
      if (checks_on && out_tvalid && out_tready) begin
-@@ -909,6 +926,106 @@
+@@ -909,6 +929,185 @@
      reg_expect(ADDR_FIRST_ERROR, 32'(first_error_page), what);
    endtask
  
@@ -165,13 +168,95 @@
 +    enable_after_stop(headers_expected, CTRL_STOP, what);
 +  endtask
 +
++  // A good page on an idle engine, and the header behind it held back for `gap` cycles after
++  // its last beat. Returns the cycles from that beat to the header, and the last cycle in
++  // between with in_tready low, counted from the same beat (0 for none).
++  task automatic good_page_gap(input int gap, input string what, output int delay, output int ready_low);
++    int end_index;
++    int headers_before;
++    int waited;
++    longint last_beat;
++    wait_drained(40000, {what, ": pages before"});
++    end_index = page_end_cycles.size();
++    headers_before = headers_accepted;
++    if (gap > 0) begin
++      input_stop_after = beats_accepted + PAGE_BEATS + 1;
++    end
++    send_random_page(-1);
++    send_random_page(-1);
++
++    // Release on a falling edge, where the bench's view of the last rising edge is settled
++    waited = 0;
++    while (page_end_cycles.size() <= end_index || core_cycle < page_end_cycles[end_index] + gap) begin
++      @(negedge clk_core);
++      waited++;
++      if (waited > 2000) begin
++        fail($sformatf("%s: the good page was not taken in", what));
++        return;
++      end
++    end
++    input_stop_after = -1;
++    while (headers_accepted < headers_before + 2) begin
++      @(negedge clk_core);
++      waited++;
++      if (waited > 2000) begin
++        fail($sformatf("%s: the header behind was not taken", what));
++        return;
++      end
++    end
++
++    last_beat = page_end_cycles[end_index];
++    delay = int'(header_cycles[header_cycles.size() - 1] - last_beat);
++    ready_low = (ready_low_cycle > last_beat) ? int'(ready_low_cycle - last_beat) : 0;
++  endtask
++
++  // Good pages with STOP_ON_ERROR clear and then set. With every other lane free, the header
++  // behind a good page is taken in the first cycle it is offered and in_tready stays high up
++  // to it. With the bit set it must be taken in the same cycle as with the bit clear, and
++  // ENGINE_EN must stay 1.
++  task automatic check_good_pages_with_stop();
++    int plain_delay [0:3];
++    int delay;
++    int ready_low;
++    string what;
++    configure_traffic(0, 100);
++    for (int stop = 0; stop < 2; stop++) begin
++      reg_write(ADDR_CTRL, (stop != 0) ? CTRL_STOP : CTRL_RESET);
++      for (int gap = 0; gap < 4; gap++) begin
++        what = $sformatf("good page with STOP_ON_ERROR %0d and the next header held back %0d cycle%s", stop, gap,
++            (gap == 1) ? "" : "s");
++        good_page_gap(gap, what, delay, ready_low);
++        if (stop == 0 && delay != gap + 1) begin
++          fail($sformatf("%s: the header was taken %0d cycles after the last beat, expected %0d", what, delay, gap + 1));
++        end
++        if (stop == 0) begin
++          plain_delay[gap] = delay;
++        end else if (delay != plain_delay[gap]) begin
++          fail($sformatf("%s: the header was taken %0d cycles after the last beat, %0d with the bit clear",
++              what, delay, plain_delay[gap]));
++        end
++        if (ready_low != 0) begin
++          fail($sformatf("%s: in_tready low %0d cycles after the last beat, before the header", what, ready_low));
++        end
++      end
++      wait_drained(40000, "good pages with STOP_ON_ERROR");
++      reg_expect(ADDR_CTRL, (stop != 0) ? CTRL_STOP : CTRL_RESET, "after good pages with STOP_ON_ERROR");
++      reg_expect(ADDR_ERROR, 32'h0, "after good pages with STOP_ON_ERROR");
++    end
++    reg_write(ADDR_CTRL, CTRL_RESET);
++    check_idle_registers("after good pages with STOP_ON_ERROR");
++  endtask
++
    // Core reset. A zero length gives a pulse that exactly one rising edge of clk_core sees.
    task automatic core_reset(input int low_cycles);
      @(posedge clk_core);
-@@ -1211,6 +1328,22 @@
+@@ -1211,6 +1410,25 @@
      reg_expect(ADDR_ERROR, 32'h0, "after clearing every bit");
      wait_drained(100000, "framing errors");
      check_idle_registers("after framing errors");
++
++    // Good pages with STOP_ON_ERROR
++    check_good_pages_with_stop();
 +
 +    // STOP_ON_ERROR with a good page right behind a flagged page of each kind
 +    configure_traffic(0, 90);
@@ -191,7 +276,7 @@
    endtask
  
    task automatic run_enables();
-@@ -1220,6 +1353,8 @@
+@@ -1220,6 +1438,8 @@
      longint stop_at;
      int waited;
      int headers_at_disable;
@@ -200,7 +285,7 @@
  
      // ENGINE_EN falls in the middle of a page
      configure_traffic(0, 100);
-@@ -1333,6 +1468,45 @@
+@@ -1333,6 +1553,45 @@
      reg_write(ADDR_CTRL, CTRL_RESET);
      wait_drained(100000, "lane patterns");
      check_idle_registers("after enable changes");
@@ -246,7 +331,7 @@
    endtask
  
    // Exact cycles from a header taken to the page's last beat out, on one lane of an idle
-@@ -1550,6 +1724,8 @@
+@@ -1550,6 +1809,8 @@
    task automatic run_core_reset();
      logic [31:0] value;
      int waited;
@@ -255,7 +340,7 @@
  
      // Registers away from their reset values, then traffic with an error page
      reg_write(ADDR_CTRL, 32'h0000_0071);
-@@ -1561,6 +1737,17 @@
+@@ -1561,6 +1822,17 @@
        send_random_page(-1);
      end
  
@@ -273,7 +358,7 @@
      // Reset while a page is partly out and, where the traffic allows, the next one partly in
      waited = 0;
      while (!(pages_out >= 1 && out_beat_index > 60 && out_beat_index < 200 && out_tvalid && (waited > 30000 || (input_data.size() != 0 && !input_header[0])))) begin
-@@ -1735,6 +1922,71 @@
+@@ -1735,6 +2007,71 @@
      wait_drained(40000, "flagged page after the core resets");
      reg_expect(ADDR_ERROR, 32'h2, "flagged page after the core resets");
      check_idle_registers("flagged page after the core resets");
@@ -345,7 +430,7 @@
    endtask
  
    // Scan shift from scan_in with the clocks running. Outside the netlist's chains only the
-@@ -1919,6 +2171,16 @@
+@@ -1919,6 +2256,16 @@
        end
      end
  
@@ -362,7 +447,7 @@
      // Writes and a read of FIRST_ERROR cut or held by a register-port reset
      register_reset_during(1'b1, ADDR_FIRST_ERROR, 32'h0, 1, 1'b0);
      register_reset_during(1'b1, ADDR_FIRST_ERROR, 32'hFFFF_FFFF, 2, 1'b1);
-@@ -1961,6 +2223,7 @@
+@@ -1961,6 +2308,7 @@
    int aligned_delay;
    int aligned_offset;
    longint timed_edge_cycle;
@@ -370,7 +455,7 @@
  
    always @(posedge clk_core) begin
      core_edge_period = $realtime - core_edge_time;
-@@ -2063,7 +2326,9 @@
+@@ -2063,7 +2411,9 @@
      join
      wait_accepted(last_beat, 2000, "released last beat");
      offset = int'(page_end_cycles[page_end_cycles.size() - 1] - timed_edge_cycle);
@@ -381,7 +466,7 @@
    endtask
  
    // PAGES_IN from before the push means the read fell in or before the push cycle.
-@@ -2206,6 +2471,80 @@
+@@ -2206,6 +2556,80 @@
      check_idle_registers("after the timed accesses");
    endtask
  
@@ -462,7 +547,7 @@
    task automatic run_registers();
      logic [31:0] value;
      logic [7:0] address;
-@@ -2222,6 +2561,15 @@
+@@ -2222,6 +2646,15 @@
      reg_expect(8'h03, CTRL_RESET, "byte offset ignored");
      reg_expect(8'h0D, 32'h0, "byte offset ignored");
  
@@ -478,7 +563,7 @@
      // Writes that must be ignored or masked
      for (int word = 5; word < 64; word++) begin
        reg_write(8'(4 * word), 32'hFFFF_FFFF);
-@@ -2234,11 +2582,11 @@
+@@ -2234,11 +2667,11 @@
        reg_expect(8'(4 * word), 32'h0, "after writes to read-only and unmapped words");
      end
      reg_write(ADDR_CTRL, 32'hFFFF_FFFF);
@@ -492,7 +577,7 @@
      reg_write(ADDR_CTRL, 32'h0);
      reg_expect(ADDR_CTRL, 32'h0, "CTRL written with zero");
      reg_write(ADDR_CTRL, CTRL_RESET);
-@@ -2301,6 +2649,7 @@
+@@ -2301,6 +2734,7 @@
      check_idle_registers("after the paused page");
  
      check_first_error_timing();
@@ -500,13 +585,14 @@
    endtask
  
    // Main sequence
-@@ -2343,6 +2692,11 @@
+@@ -2343,6 +2777,12 @@
      pulse_pending = 1'b0;
      core_resets = 0;
      header_waiting_at_release = 1'b0;
 +    last_end_cycle = -1;
 +    tlast_cycle = -1;
 +    ready_high_cycle = -1;
++    ready_low_cycle = -1;
 +    keep_input_at_reset = 1'b0;
 +    timed_keep_queue = 1'b0;
      reference_chosen = 1'b0;
