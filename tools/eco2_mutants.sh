@@ -11,7 +11,8 @@ src=build/eco2/src
 work=build/eco2_tb/mutants
 design=designs/ibwt_top_850_eco2.json
 bench=$src/tb/ibwt_tb.sv
-threads=4
+# Each simulation keeps about two threads busy, so two run at once
+threads=2
 
 if [ -z "${SIM:-}" ]; then
   echo "eco2-mutants: SIM names no simulator (see tools/flow.mk)"; exit 1
@@ -63,7 +64,7 @@ run_mutant() {
   while read -r plusargs; do
     [ -n "$plusargs" ] || continue
     run=$(echo "$plusargs" | sed 's/^+//; s/ +/_/g; s/=/_/g')
-    ( timeout 300 $SIM sim -f $folder/files.f --top ibwt_tb --seed 1 --timescale 1ns/1ps --threads 1 \
+    ( timeout 300 $SIM sim -f $folder/files.f --top ibwt_tb --seed 1 --timescale 1ns/1ps --threads 1 --build-threads 1 \
         $plusargs +period_ns=1.176 > $folder/$run.log 2>&1 < /dev/null
       echo $? > $folder/$run.status ) &
     pids+=($!)
