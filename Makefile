@@ -69,7 +69,21 @@ ci: test-model check-designs-850 check-designs-1000 check-designs-eco1 check-des
     place-lane check-floorplan-lane equiv-lane early-lane place-top check-floorplan-top early-top vt-share four-state \
     scan-shift-lane macro-watch
 
-# Whole sign-off of the five revisions from a clean checkout
+# Whole sign-off of the eleven configurations
+# It comes in two parts, each of which can run alone on a clean checkout:
+# signoff-release-1.2 takes the eight configurations of release 1.2 (the base
+# lane and top, the 850 MHz lane, top and ECO 1 top, and the same four at
+# 1 GHz), and signoff-spare-eco2 the three of the spare-cell line (the spare
+# lane and top, and the ECO 2 top). make signoff runs both in turn.
+.PHONY: signoff signoff-release-1.2 signoff-spare-eco2
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-release-1.2 || failed="$$failed signoff-release-1.2"; \
+	$(MAKE) --no-print-directory signoff-spare-eco2 || failed="$$failed signoff-spare-eco2"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	@echo "make signoff: both parts passed every step"
+
+# Release 1.2
 # The 820 MHz levels are built to GDS first, with the patched copies of the
 # ECO 1 sources and their synthesis. The base's sign-off runs, the 850 MHz
 # revision and the 1 GHz revision (ECO rounds, views and their sign-off runs,
@@ -113,8 +127,7 @@ grep -E '^(SIGNOFF|PASS|FAIL|OPEN)|^$(1) steps' $(2); \
 	test -n "$$(grep '^$(1) steps failed' $(2))" || failed="$$failed revision-$(1)"; \
 	failed="$$failed$$(sed -n 's/^$(1) steps failed://p' $(2))"
 endef
-.PHONY: signoff
-signoff:
+signoff-release-1.2:
 	@mkdir -p $(SIGNOFF_DIR)
 	@failed=""; for step in $(SIGNOFF_BUILD_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
@@ -128,5 +141,39 @@ signoff:
 	$(call signoff_stream_end,1000,$(SIGNOFF_STREAM_1000_LOG)); \
 	for step in $(SIGNOFF_CHECK_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
-	@echo "make signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "make signoff-release-1.2: failed:$$failed"; exit 1; fi
+	@echo "make signoff-release-1.2: every step passed"
+
+# Spare-cell line
+# The 850 MHz line is built up to the routed ECO 1 top without its sign-off,
+# then the spare lane and top and the ECO 2 top. Their three sign-off runs go
+# in turn, the lane first, since both tops' levels checks read its verdict,
+# while the project's own checks of the line run beside them.
+SIGNOFF_SPARE_BUILD_STEPS := gds-lane views-lane gds-top views-top eco1-sources synth-eco1 eco-lane gds-lane-850 \
+  views-lane-850 eco-top gds-top-850 views-top-850 eco1-top-850 gds-top-850-eco1 views-top-850-eco1 \
+  spare-lane gds-lane-850-spare views-lane-850-spare spare-top gds-top-850-spare views-top-850-spare \
+  eco2-sources synth-eco2 eco2-top gds-top-850-eco2 views-top-850-eco2
+SIGNOFF_SPARE_STEPS := signoff-lane-850-spare signoff-top-850-spare signoff-top-850-eco2
+SIGNOFF_SPARE_CHECK_STEPS := check-designs-eco2 spef-lane-850-spare spef-top-850-spare spef-top-850-eco2 \
+  flat-timing-850-spare flat-timing-850-eco2 scan-shift-850-spare scan-shift-850-eco2 equiv-eco2 \
+  equiv-eco2-unchanged eco2-mutants
+SIGNOFF_SPARE_LOG := $(SIGNOFF_DIR)/spare_checks.log
+# Once built, the line's databases and the ECO sources are taken as they are,
+# so that the two streams never check the same stamps at once
+SIGNOFF_SPARE_BUILT := $(addprefix -o ,$(addprefix $(LANE850_SPARE_DIR)/,db/final.odb db/final.def final.gds) \
+  $(foreach dir,$(TOP850_SPARE_DIR) $(TOP850_ECO2_DIR),$(addprefix $(dir)/,db/7_route.odb db/final.def final.gds)) \
+  $(LANE850_SPARE_VIEWS) $(ECO1_REGS) $(ECO1_BENCH) $(ECO1_NETLIST) $(ECO2_RTL) $(ECO2_BENCH) $(ECO2_NETLIST))
+signoff-spare-eco2:
+	@mkdir -p $(SIGNOFF_DIR)
+	@failed=""; for step in $(SIGNOFF_SPARE_BUILD_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	( checks_failed=""; for step in $(SIGNOFF_SPARE_CHECK_STEPS); do \
+	  $(MAKE) --no-print-directory $(SIGNOFF_SPARE_BUILT) $$step || checks_failed="$$checks_failed $$step"; done; \
+	  echo "spare checks failed:$$checks_failed" ) > $(SIGNOFF_SPARE_LOG) 2>&1 & checks=$$!; \
+	for step in $(SIGNOFF_SPARE_STEPS); do \
+	  $(MAKE) --no-print-directory $(SIGNOFF_SPARE_BUILT) $$step || failed="$$failed $$step"; done; \
+	wait $$checks || failed="$$failed spare-checks"; \
+	grep '^spare checks failed' $(SIGNOFF_SPARE_LOG) || failed="$$failed spare-checks"; \
+	failed="$$failed$$(sed -n 's/^spare checks failed://p' $(SIGNOFF_SPARE_LOG))"; \
+	if [ -n "$$failed" ]; then echo "make signoff-spare-eco2: failed:$$failed"; exit 1; fi
+	@echo "make signoff-spare-eco2: every step passed"
