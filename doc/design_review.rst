@@ -289,7 +289,9 @@ show each fix.
        on the path to ``in_tready``, 410 ps short at 850 MHz in a trial of
        the layout change.
      - bench rows for a flagged page of each kind followed back to back by
-       another, and for re-enable; the hand mutants of both stop cycles
+       another, for re-enable, and for good pages with the bit set; the hand
+       mutants of both stop cycles; in the layout, STOP_ON_ERROR to
+       ``in_tready`` at +205 ps
    * - M2
      - The ECO 1 tap that the stop would use is the ERROR_PAGES gate enable,
        which is also high during a core reset. Unqualified, a reset would
@@ -298,7 +300,8 @@ show each fix.
      - The stop term is qualified with NOT core reset, and STOP_ON_ERROR
        takes 0 in a reset.
      - bench row for a core reset with the bit set in mid-traffic, with an
-       access in the first cycle after it
+       access in the first cycle after it; in the layout, the clear's NAND2
+       takes ECO 1's NOT-reset tap
    * - M3
      - A spare flop on a ``clk_reg`` leaf, a gated leaf or the early leaf that
        feeds the counters' clock gates starts new hold paths or cannot carry
@@ -310,7 +313,8 @@ show each fix.
        other leaf, and was seen to stop on a leaf that feeds a buffer and on a
        gated leaf.
      - the clock tables of the spare revision (``spare.clock_*.txt``), the
-       sign-off's clocks and frozen checks
+       sign-off's clocks and frozen checks; ECO 2's three flops stay on their
+       leaves, and its frozen check keeps the clock tree
    * - M4
      - The new bit read through the frozen read mux would need a new select
        for word 0. ORed into ``core_rdata[1]`` without the word decode, it
@@ -318,7 +322,8 @@ show each fix.
      - serious
      - The read enters ``core_rdata[1]`` through an AND with the access to
        word 0.
-     - bench reads of every register with the bit set
+     - bench reads of every register with the bit set; the hand mutant of
+       the read without the word-0 AND
    * - M5
      - Spare flops left with open SI and SE float in shift mode, and a spare
        flop put on a chain rewires a start flop, which the frozen check of the
@@ -328,4 +333,4 @@ show each fix.
        flop that ECO 2 uses is stitched into the chain beside it, and the scan
        shift check follows the new order and polarity.
      - scan shift of the spare revision (chains unchanged) and of the ECO 2
-       top
+       top (chain 0 two flops longer, chain 5 one longer and now inverting)

@@ -169,9 +169,10 @@ Hand-off views
 ==============
 
 The views are built from a clean checkout, and none is committed.
-``make handoff`` builds the six revisions, and ``make handoff-820``,
+``make handoff`` builds the seven revisions, and ``make handoff-820``,
 ``make handoff-850``, ``make handoff-1000``, ``make handoff-850-eco1``,
-``make handoff-1000-eco1`` or ``make handoff-850-spare`` builds one:
+``make handoff-1000-eco1``, ``make handoff-850-spare`` or
+``make handoff-850-eco2`` builds one:
 
 =========  ======================  =========================  ============================
 revision   ``clk_core``            target                     folder
@@ -182,11 +183,12 @@ ECO        1 GHz (1,000 ps)        ``handoff-1000``           ``build/handoff/10
 ECO 1      850 MHz (1,176 ps)      ``handoff-850-eco1``       ``build/handoff/850_eco1/``
 ECO 1      1 GHz (1,000 ps)        ``handoff-1000-eco1``      ``build/handoff/1000_eco1/``
 spare      850 MHz (1,176 ps)      ``handoff-850-spare``      ``build/handoff/850_spare/``
+ECO 2      850 MHz (1,176 ps)      ``handoff-850-eco2``       ``build/handoff/850_eco2/``
 =========  ======================  =========================  ============================
 
 Each folder holds ``ibwt_top/`` for the block and ``ibwt_lane/`` for the lane,
-except the ECO 1 folders, which hold ``ibwt_top/`` alone (section
-"Functional ECO 1"). The spare-cell revision holds both levels, with the top's
+except the ECO 1 and ECO 2 folders, which hold ``ibwt_top/`` alone with its
+DEF (sections "Functional ECO 1" and "Functional ECO 2"). The spare-cell revision holds both levels, with the top's
 DEF, since a later metal-only change starts from it. Its spare cells
 (``spare_*``) have their inputs tied low and their outputs open.
 Both hold the views below, where ``NAME`` is the folder's name:
@@ -257,6 +259,18 @@ revision it was made on (``build/handoff/850/ibwt_lane/`` or
 ``build/handoff/1000/ibwt_lane/``), since the lanes are those revisions' own.
 The top's LEF and pins are the same as before, so the chip floorplan stays as
 it is. Software that reads ``0x18`` on a release 1.1 revision gets 0.
+
+Functional ECO 2
+================
+
+The ECO 2 revision adds CTRL bit 1, STOP_ON_ERROR, to the spare-cell top
+(*Fluorite-IBWT port and register specification*, "Stop on error"). It is a
+metal-only change: 37 spare cells of the top were wired in and 70 nets routed
+again, with every cell, fill included, in its place, and the ports, pins,
+outline, clock tree and lanes unchanged. An integrator takes the top from
+``build/handoff/850_eco2/`` and the lane's views from
+``build/handoff/850_spare/ibwt_lane/``. On every other revision, bit 1 of CTRL
+reads 0 and writes to it have no effect.
 
 
 What was not run

@@ -294,14 +294,15 @@ Revisions
 ---------
 
 FIRST_ERROR is carried by the ECO revisions: the 850 MHz ECO 1 and 1 GHz
-ECO 1 revisions of release 1.2, and the 850 MHz ECO 2 revision. The 820 MHz
+ECO 1 revisions of release 1.2, and the 850 MHz spare-cell and 850 MHz ECO 2
+revisions, whose top is built on the 850 MHz ECO 1 top. The 820 MHz
 base and the 850 MHz and 1 GHz revisions of release 1.1 have no FIRST_ERROR.
 There ``0x18`` reads 0 and ignores writes, as every address without a register
 does.
 
-STOP_ON_ERROR is carried by the 850 MHz ECO 2 revision only. In the other five
+STOP_ON_ERROR is carried by the 850 MHz ECO 2 revision only. In the other six
 revisions CTRL bit 1 reads 0 and ignores writes. With STOP_ON_ERROR clear,
-every other register, the streams and the ports behave the same in all six
+every other register, the streams and the ports behave the same in all seven
 revisions.
 
 Enables

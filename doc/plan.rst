@@ -816,3 +816,13 @@ The percentages of cells count against the level's start cells without fill
 and taps (33,372 in the lane, 14,728 in the top). The figures are those of the
 reports ``spare.figures.txt`` of ``make spare-lane spare-top``, run on
 2026-12-24 at the commit that adds this section.
+
+The first change to use the islands, ECO 2 (STOP_ON_ERROR), took 37 spare
+cells of ten top islands: the register block's two islands for the new
+register, its armed copy and the decode, three islands beside the distributor
+for the start condition and its armed copy, and the buffers of five more
+islands on the way between them and for hold. Every kind of the mix was used
+and no island ran short, so the mix and grid stand as derived above. The
+stop bit crosses about 330 um from the register block to the distributor's
+start gate, through four spare BUFx4, which is the case the buffer in each
+island is meant for (run record "ECO 2: STOP_ON_ERROR", section "Layout change").

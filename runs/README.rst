@@ -47,6 +47,12 @@ have the SHA-256 in ``sha256_fc23cb0.txt`` (``eco1.rst``, section 9).
 Rows marked spare are the spare-cell revision of the 850 MHz line
 (``spare.rst``): R57 and R58 give the spare stages' own timing on extracted
 wires, and R59 and R60 the sign-offs with ``--record``, all at 9640126.
+R61 is the metal-only ECO 2 stage on the spare top, timed on extracted wires
+in the working tree of 1cddd1a. R62 to R64 are the part of the whole sign-off
+that covers the spare-cell line, ``make signoff-spare-eco2
+SIGNOFF_FLAGS=--record`` on a clean clone of 1cddd1a with an empty HOME (146
+minutes, 16:43 to 19:10 on 2026-12-24, exit 0): the spare lane and top again,
+with every figure of R59 and R60, and the ECO 2 top (E2).
 
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================
 run    level  commit    stage reached   WNS     TNS       hold    overflow   DRC    cell area um2   record
@@ -111,4 +117,8 @@ R57    lane   9640126   spare stage     +118.2  0         +13.6   n/a        n/a
 R58    top    9640126   spare stage     +70.6   0         +7.9    n/a        n/a    1,871           ``spare.rst``
 R59    lane   9640126   sign-off spare  +125.4  0         +14.7   n/a        0      4,772           ``spare.rst``
 R60    top    9640126   sign-off spare  +72.7   0         +7.6    n/a        0      1,871           ``spare.rst``
+R61    top    1cddd1a   ECO 2 stage     +70.7   0         +7.9    n/a        n/a    1,871           ``eco2.rst``
+R62    lane   1cddd1a   sign-off spare  +125.4  0         +14.7   n/a        0      4,772           ``spare.rst``
+R63    top    1cddd1a   sign-off spare  +72.7   0         +7.6    n/a        0      1,871           ``spare.rst``
+R64    top    1cddd1a   sign-off E2     +73.1   0         +7.6    n/a        0      1,871           ``eco2.rst``
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================

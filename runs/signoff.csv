@@ -121,6 +121,20 @@ ibwt_top-850-eco1,setup_slack_ns,0.073533
 ibwt_top-850-eco1,synth_cells,7398
 ibwt_top-850-eco1,timed_endpoints,11578
 ibwt_top-850-eco1,wire_length_um,459568
+ibwt_top-850-eco2,bench_bytes_per_kcycle,3443
+ibwt_top-850-eco2,cell_area_um2,1871.45
+ibwt_top-850-eco2,core_area_um2,141916
+ibwt_top-850-eco2,die_area_um2,252385
+ibwt_top-850-eco2,excepted_endpoints,224
+ibwt_top-850-eco2,exceptions,12
+ibwt_top-850-eco2,hold_slack_ns,0.00762
+ibwt_top-850-eco2,max_delays_ns,2.3955
+ibwt_top-850-eco2,period_ns,1.176
+ibwt_top-850-eco2,power_mw,397.252
+ibwt_top-850-eco2,setup_slack_ns,0.073074
+ibwt_top-850-eco2,synth_cells,7491
+ibwt_top-850-eco2,timed_endpoints,11590
+ibwt_top-850-eco2,wire_length_um,461101
 ibwt_top-850-spare,bench_bytes_per_kcycle,3443
 ibwt_top-850-spare,cell_area_um2,1871.45
 ibwt_top-850-spare,core_area_um2,141916

@@ -159,6 +159,40 @@ byte for byte as the ones judged here:
     7b0d2374...  lane850_spare/db/final.v       9410672c...  top850_spare/db/final.v
     b2a3913f...  lane850_spare/final.gds        43cb705e...  top850_spare/final.gds
 
+Whole run of the spare-cell line
+--------------------------------
+
+``make signoff-spare-eco2 SIGNOFF_FLAGS=--record`` ran on a clean clone of
+1cddd1a with an empty HOME and an empty build folder, from 16:43 to 19:10 on
+2026-12-24 (146 minutes, exit 0). It built the 850 MHz line up to the routed
+ECO 1 top, then the spare lane, the spare top and the ECO 2 top, and ran their
+three sign-offs in turn (R62 to R64) beside the line's own checks, which had all
+passed by 16:59: SPEF, flat timing of the spare and ECO 2
+tops in both modes at both corners, scan shift through both revisions, ECO 2
+equivalence and its failure on the unchanged spare top, the ECO 2 design
+check and the ECO 2 hand mutants. The spare lane and top gave every figure of
+R59 and R60 again, with the same verdicts:
+
+::
+
+    SIGNOFF OPEN ibwt_lane-850-spare (not signed off): 27 passed; open: mutants; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN ibwt_top-850-spare (not signed off): 28 passed; open: levels; not applicable: lock, antenna, rebuilt, faults, record
+
+The lock check reads N/A on a clean clone, which accounts for the one item
+fewer than in R59 and R60. The lane's mutant check, a tool item, was run again
+here and gave the same 25 of 30. A memory sample every 15 s saw at most
+25.3 GB in use on the machine and 23.6 GB in one process of the spare top's
+sign-off, so two top sign-offs at once would not fit in the 47 GB machine with
+a margin, and the tops run in turn.
+
+``scripts/release_sums.sh`` on the run's build folder
+(``sha256_1cddd1a_spare.txt``) gave the 15 SHA-256 of the 820 MHz and
+850 MHz levels and the 850 MHz ECO 1 top in ``sha256_fc23cb0.txt`` again, and
+the spare lane, spare top and ECO 2 top came out byte for byte as the
+databases built and judged in the working tree. ``make handoff-850-spare
+handoff-850-eco2`` then wrote both hand-off folders in the same clone
+(40 s, exit 0).
+
 Flat timing and scan shift
 --------------------------
 

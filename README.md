@@ -9,7 +9,10 @@ walks the four blocks of a page. The block is built in ASAP7 with 92 SRAM
 macros for 820 MHz, and raised to 850 MHz and, as a third revision, to 1 GHz
 by timing ECOs on the routed databases. A functional ECO then added the
 FIRST_ERROR register to the routed 850 MHz and 1 GHz tops, which gives two
-more revisions, 850 MHz ECO 1 and 1 GHz ECO 1. It is not signed off: every
+more revisions, 850 MHz ECO 1 and 1 GHz ECO 1. Islands of spare cells were
+then put into the routed 850 MHz lane and 850 MHz ECO 1 top (the spare-cell
+revision), and a metal-only ECO 2 wired some of them into that top to add
+STOP_ON_ERROR (the 850 MHz ECO 2 revision). It is not signed off: every
 revision ends SIGNOFF OPEN at every level, on the items under Status.
 
 ![Routed top](doc/images/ibwt_top_route.png)
@@ -88,9 +91,9 @@ which gave the same figures and verdicts:
 
 The spare-cell revision of the 850 MHz line (islands of spare cells in the
 routed 850 MHz lane and 850 MHz ECO 1 top, [runs/spare.rst](runs/spare.rst))
-was judged by R59 and R60 at 9640126. The metal-only ECO 2 (STOP_ON_ERROR) on
-its top is specified, patched into copies of the RTL and bench, and tested; its
-layout change is not yet made:
+was judged by R59 and R60 at 9640126, and again by R62 and R63 in the whole
+run of the spare-cell line on a clean clone of 1cddd1a, with the same figures
+and verdicts:
 
 | target | specification | 850 MHz spare lane | 850 MHz spare top | run, commit |
 |---|---|---|---|---|
@@ -106,29 +109,42 @@ layout change is not yet made:
 | mutants, coverage | 26 of 30, 14 of 20; 90% | 25 of 30 (lane tool item); 100% and 100% | 28 of 30, 18 of 20; 100% and 100% | R59, R60 at 9640126 |
 | sign-off | SIGNOFF PASS | not signed off: OPEN (mutants, the lane's tool item) | not signed off: OPEN (levels, waiting on the spare lane) | R59, R60 at 9640126 |
 
-ECO 2 so far: CTRL bit 1 STOP_ON_ERROR in the interface document (bit, example,
-seven simultaneous-events rows, revisions), the reference model (37 tests
-pass), the RTL patch (synthesis 7,503 cells against ECO 1's 7,410), and the
-bench patch, which passes its twelve runs in the sign-off's bench check. Of 17
-hand mutants of the new logic (`make eco2-mutants`), 14 are caught with named
-BENCH FAIL lines, two are argued equivalent (not proved), and one survives: a
-stop in the push cycle of every page, with the bit set, which only delays
-`in_tready` by one cycle after a good page. It is a listed miss until the
-bench checks `in_tready`'s timing after good pages with the bit set. A first
-trial of the layout change found the input port on the path to `in_tready`
-410 ps short, so the distributor's stop now comes from registers only; a
-second trial, with the stop logic spread over spares up to 100 um apart, left slew
-and setup misses on long spare nets, so the layout change is not yet
-committed. CI runs the ECO 2 bench.
+The metal-only ECO 2 (CTRL bit 1, STOP_ON_ERROR, [runs/eco2.rst](runs/eco2.rst))
+on the routed spare top, judged by R64 in the same whole run of 1cddd1a:
+
+| target | specification | 850 MHz ECO 2 top | run, commit |
+|---|---|---|---|
+| function | the bit, its stop and re-enable, reads, resets, simultaneous events | interface rows and reference model (37 tests); the bench passes its twelve runs (8.1 s) | R64 at 1cddd1a |
+| hand mutants of the new logic | every mutant caught or argued equivalent | 15 of 17 caught with named BENCH FAIL lines, 2 argued equivalent, none survives | `make eco2-mutants` in the run of 1cddd1a |
+| spare cells used | spares and their ties only | 37 cells of ten islands, 70 tie inputs released | R61 at 1cddd1a |
+| frozen layout | base layers, ports, pins, pin order, outline and clock tree kept | passed, no exception: 0 cells added, removed, resized or moved, 71 nets rerouted | R64 at 1cddd1a |
+| equivalence | the RTL patched by ECO 1 and ECO 2 | EQUIVALENT (own job and the sign-off's equiv); the unchanged spare top NOT-EQUIVALENT at `reg_rdata[1]` | `make equiv-eco2 equiv-eco2-unchanged` and R64 at 1cddd1a |
+| core clock | 850 MHz (1,176 ps) | setup +73.1 ps; core reset to `u_regs.lane_en[0]` +73.1 ps (+72.7 ps before, +73.5 ps in R55) | R64 at 1cddd1a |
+| hold | no negative slack | +7.6 ps; new logic at least +16.7 ps (scan link into `u_dist.beat_last`) | R64 at 1cddd1a |
+| flat timing, scan shift | no negative slack; every chain shifted | func setup +70.7 ps, hold +7.9 ps, shift setup +291.9 ps, hold +7.9 ps; every chain shifted, chain 0 two flops longer, chain 5 one longer and now inverting | `make flat-timing-850-eco2 scan-shift-850-eco2` in the run of 1cddd1a |
+| power, IR drop | estimate; 2% top | 397.25 mW (unchanged), 1.58% | R64 at 1cddd1a |
+| DRC, LVS | clean | clean | R64 at 1cddd1a |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 18 of 20; 100% and 100% | R64 at 1cddd1a |
+| sign-off | SIGNOFF PASS | not signed off: OPEN (levels, waiting on the spare lane) | R64 at 1cddd1a |
+
+![ECO 2 top](doc/images/ibwt_top_850_eco2_band.png)
+
+*The ECO 2 top between the distributor (top left, along the band) and the
+register block (bottom right): the 37 used spare cells in red and the 70 routed nets in blue
+(`make picture-eco2` on the database of R61 and R64; the whole top is in
+[doc/images/ibwt_top_850_eco2.png](doc/images/ibwt_top_850_eco2.png), and the
+spare islands of both levels in
+[doc/images/ibwt_lane_850_spare.png](doc/images/ibwt_lane_850_spare.png) and
+[doc/images/ibwt_top_850_spare.png](doc/images/ibwt_top_850_spare.png)).*
 
 ## Status
 
-No level of any revision is signed off. Every check of the eight sign-off runs
-passed except these, each listed in [signoff/pending](signoff/pending):
+No level of any revision is signed off. Every check of the eleven sign-off
+runs passed except these, each listed in [signoff/pending](signoff/pending):
 
 - The lane's mutant score is 83.3% (25 of 30) against the sign-off's bar of
   26 of 30 over all modules (control logic: 19 of 20 caught, bar 14 of 20), in
-  all three revisions, which share the RTL and bench. The sign-off's own
+  all four lane revisions, which share the RTL and bench. The sign-off's own
   analysis decides two of the five survivors (the difference spreads, and no
   port test within the specification reaches them) and leaves three undecided
   at its time limit of 15 s of CPU. Its `patience` setting, meant to lengthen
@@ -140,8 +156,8 @@ passed except these, each listed in [signoff/pending](signoff/pending):
   hand-mutated copies and stands in for the undecided 17, but the sign-off's
   bench may not reach inside the design, so the score stands. No check of the
   project's stands in for the other two undecided survivors, 3 and 26.
-- Each top's `levels` check waits on its lane's open run, at all three
-  revisions.
+- Each top's `levels` check waits on its lane's open run, at every
+  revision.
 - At 850 MHz the sign-off's `frozen` check stops with "frozen.start is the final
   layout itself", because the ECO round found nothing to repair and wrote the
   database unchanged. This is a tool item: the project's own ECO limits check
@@ -153,24 +169,34 @@ passed except these, each listed in [signoff/pending](signoff/pending):
 
 Open at each level: 820 MHz lane (mutants), 820 MHz top (levels); 850 MHz lane
 (mutants, frozen), 850 MHz top (frozen, levels); 1 GHz lane (mutants), 1 GHz
-top (levels); 850 MHz ECO 1 top and 1 GHz ECO 1 top (levels). Timing, IR drop,
-DRC, LVS and every other check pass at all eight.
+top (levels); 850 MHz ECO 1 top and 1 GHz ECO 1 top (levels); 850 MHz spare
+lane (mutants), 850 MHz spare top and 850 MHz ECO 2 top (levels). Timing, IR
+drop, DRC, LVS and every other check pass at all eleven.
 
-The spare-cell revision's lane ends OPEN on the lane's mutant item, and its
-top on its levels check, which waits on that lane (both in
-[signoff/pending](signoff/pending)). Still open for the spare-cell and ECO 2
-work: the metal-only ECO 2 change on the routed spare top, with its sign-off
-(`signoff/ibwt_top-850-eco2.toml` has no `[frozen]` table yet), equivalence,
-flat timing, scan shift, power and pictures, and a bench check for the
-surviving ECO 2 mutant; `make signoff` still runs the eight
-configurations of release 1.2, the two spare configurations run by their own
-targets, and the ECO 2 top has no layout yet; no whole run of eleven configurations, and no release 1.3. A
-clean clone of a93568e rebuilt every release 1.2 database to the SHA-256 of
-[runs/sha256_fc23cb0.txt](runs/sha256_fc23cb0.txt) and both spare levels to
-the judged ones, in 759 s without sign-off. The spare top's sign-off took 55
-minutes and at most 19.9 GB in one process (R60); CI passed on a clean clone
-of 1afb427, whose files differ from the landing commit's in records only, in
-1,079 s (18.0 min).
+The spare-cell revision's lane ends OPEN on the lane's mutant item, and the
+spare and ECO 2 tops on their levels checks, which wait on that lane (all in
+[signoff/pending](signoff/pending)). Every other check of R62 to R64 passed.
+
+`make signoff` now runs all eleven configurations as two parts, each of which
+runs alone on a clean checkout: `make signoff-release-1.2` (the eight
+configurations of release 1.2) and `make signoff-spare-eco2` (the spare lane
+and top and the ECO 2 top). A top's sign-off takes up to 23.6 GB in one
+process (sampled in the run of 1cddd1a), so two would not fit at once in the
+47 GB machine with a margin, and the tops run in turn. The whole of both parts
+is about seven hours, more than a session, so the parts run on clean clones
+of one commit, 1cddd1a:
+
+| part | configurations | run | time | result |
+|---|---|---|---|---|
+| `signoff-spare-eco2` | spare lane, spare top, ECO 2 top | R62 to R64, clean clone of 1cddd1a, empty HOME, 2026-12-24 16:43 to 19:10 | 146 min | exit 0; verdicts as above; the 15 release 1.2 databases that it builds (820 MHz, 850 MHz, 850 MHz ECO 1) matched [runs/sha256_fc23cb0.txt](runs/sha256_fc23cb0.txt) ([runs/sha256_1cddd1a_spare.txt](runs/sha256_1cddd1a_spare.txt)) |
+| `signoff-release-1.2` | the eight of release 1.2 | not yet run on 1cddd1a | 288 min at fc23cb0 (R49 to R56) | open |
+
+Still open: the release 1.2 part on a clean clone of 1cddd1a, which gives its
+verdicts and all 24 SHA-256 again at that commit, and with it release 1.3.
+`make handoff-850-spare handoff-850-eco2` wrote both hand-off folders in the
+clone of the spare-cell part (40 s). CI passed on a clean clone of 1cddd1a
+with an empty HOME in 1,123 s (18.7 min), beside the build and lane sign-off
+of that part.
 
 The whole `make signoff SIGNOFF_FLAGS=--record` of all eight configurations
 on a clean clone of fc23cb0 with an empty HOME (R49 to R56) ran in 288
@@ -217,6 +243,11 @@ exit 0, most of it the five top sign-offs of 49 to 57 minutes each in turn.
 
 Each release is named by the commit whose files gave its figures. The
 repository carries no tags.
+
+Release 1.3, which adds the spare-cell and 850 MHz ECO 2 revisions, is not
+named yet. Its commit is to be 1cddd1a, whose files gave every figure of the
+spare-cell and ECO 2 tables above in R62 to R64, once the release 1.2 part of
+`make signoff` has run on a clean clone of the same commit.
 
 Release 1.2 is commit fc23cb0, whose files gave every figure of the ECO 1
 table above in the whole run R49 to R56, and the figures of release 1.1 again.
@@ -273,7 +304,9 @@ and equivalence, plus OpenROAD, Verilator, Python 3 and GNU make. Only a
 | `make place-lane`, `make place-top` | synthesis, floorplan, power grid, scan swap and placement of one level |
 | `make gds-lane`, `make gds-top` | each level through clock tree, routing and fill to GDS |
 | `make views-lane`, `make views-top`, `make spef-lane`, `make spef-top` | LEF and Liberty for each corner of both levels, and SPEF of both levels |
-| `make signoff` | both levels from a clean checkout to GDS, the ECO rounds and the ECO 1 change, the whole sign-off of the five revisions (eight configurations), and the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole sign-off of all eleven configurations from a clean checkout, as its two parts in turn; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff-release-1.2` | both levels to GDS, the ECO rounds and the ECO 1 change, the sign-off of the five revisions of release 1.2 (eight configurations: lane and top at 820 MHz, 850 MHz and 1 GHz, and the two ECO 1 tops), and the project's own checks of them |
+| `make signoff-spare-eco2` | the 850 MHz line built up to its routed ECO 1 top, the spare lane and top and the ECO 2 top, their three sign-offs in turn, and their own checks (SPEF, flat timing, scan shift, ECO 2 equivalence, design check, hand mutants) |
 | `make eco-lane`, `make eco-top` | ECO round 1 of each level at 850 MHz on a copy of the routed 820 MHz database |
 | `make check-eco`, `make equiv-eco` | the limits of each ECO round against its start, and its equivalence with the RTL |
 | `make signoff-lane-850`, `make signoff-top-850` | the sign-off of the 850 MHz revision |
@@ -286,10 +319,12 @@ and equivalence, plus OpenROAD, Verilator, Python 3 and GNU make. Only a
 | `make eco1-top-850`, `make eco1-top-1000` | the ECO 1 change on the routed 850 MHz and 1 GHz tops (`eco/first_error.tcl`) |
 | `make check-eco1`, `make equiv-eco1`, `make scan-shift-eco1`, `make flat-timing-850-eco1`, `make flat-timing-1000-eco1` | the change's limits against each routed top, equivalence with the patched RTL (and the unchanged top's seen difference), scan shift and flat timing of both ECO 1 tops |
 | `make function-top-eco1`, `make signoff-top-850-eco1`, `make signoff-top-1000-eco1` | bench, coverage and mutants of the patched top, and the sign-off of each ECO 1 top |
-| `make handoff`, `make handoff-820`, `make handoff-850`, `make handoff-1000`, `make handoff-850-eco1`, `make handoff-1000-eco1`, `make handoff-850-spare` | GDS, LEF, Liberty, netlist, one SPEF and SDC of both levels for one or all revisions (the ECO 1 and spare tops with their DEF), under `build/handoff/` |
+| `make handoff`, `make handoff-820`, `make handoff-850`, `make handoff-1000`, `make handoff-850-eco1`, `make handoff-1000-eco1`, `make handoff-850-spare`, `make handoff-850-eco2` | GDS, LEF, Liberty, netlist, one SPEF and SDC of both levels for one or all revisions (the ECO 1, spare and ECO 2 tops with their DEF), under `build/handoff/` |
 | `make spare-lane`, `make spare-top`, `make views-lane-850-spare`, `make gds-top-850-spare`, `make picture-spare` | the spare-cell islands in the routed 850 MHz lane and 850 MHz ECO 1 top (`eco/spare.tcl`), their views, GDS and pictures |
 | `make signoff-lane-850-spare`, `make signoff-top-850-spare`, `make handoff-850-spare` | the sign-off and hand-off of the spare-cell revision |
 | `make eco2-sources`, `make synth-eco2`, `make bench-top-eco2`, `make function-top-eco2`, `make eco2-mutants` | the ECO 2 patched copies under `build/eco2/src/`, their synthesis, the bench alone or with coverage and mutants, and the hand mutants of the new logic |
+| `make eco2-top`, `make gds-top-850-eco2`, `make views-top-850-eco2`, `make picture-eco2` | the metal-only ECO 2 change on the routed spare top (`eco/stop_on_error.tcl`), its GDS, views and pictures |
+| `make equiv-eco2`, `make flat-timing-850-eco2`, `make scan-shift-850-eco2`, `make signoff-top-850-eco2` | equivalence of the ECO 2 top with the RTL patched by ECO 1 and ECO 2 (and the unchanged spare top's seen difference, `equiv-eco2-unchanged`), its flat timing, scan shift and sign-off |
 | `make macro-watch` | the top testbench with a monitor of every lane macro's enables |
 | `make flat-timing`, `make flat-timing-850`, `make flat-timing-1000` | flat timing of the routed top with its four lanes, in both modes at the slow and fast corners, at each revision's period |
 | `make scan-shift` | a pattern shifted through every chain of the routed lane and top netlists |
