@@ -52,7 +52,13 @@ in the working tree of 1cddd1a. R62 to R64 are the part of the whole sign-off
 that covers the spare-cell line, ``make signoff-spare-eco2
 SIGNOFF_FLAGS=--record`` on a clean clone of 1cddd1a with an empty HOME (146
 minutes, 16:43 to 19:10 on 2026-12-24, exit 0): the spare lane and top again,
-with every figure of R59 and R60, and the ECO 2 top (E2).
+with every figure of R59 and R60, and the ECO 2 top (E2). R65 to R72 are the
+other part, ``make signoff-release-1.2 SIGNOFF_FLAGS=--record`` on a clean
+clone of the same commit with an empty HOME (328 minutes, 20:26 on
+2026-12-24 to 01:55 on 2026-12-25, exit 0): the eight configurations of
+release 1.2 again, with every figure and verdict of R49 to R56, and their
+databases with the SHA-256 of ``sha256_fc23cb0.txt`` (``sha256_1cddd1a.txt``,
+``spare.rst``).
 
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================
 run    level  commit    stage reached   WNS     TNS       hold    overflow   DRC    cell area um2   record
@@ -121,4 +127,12 @@ R61    top    1cddd1a   ECO 2 stage     +70.7   0         +7.9    n/a        n/a
 R62    lane   1cddd1a   sign-off spare  +125.4  0         +14.7   n/a        0      4,772           ``spare.rst``
 R63    top    1cddd1a   sign-off spare  +72.7   0         +7.6    n/a        0      1,871           ``spare.rst``
 R64    top    1cddd1a   sign-off E2     +73.1   0         +7.6    n/a        0      1,871           ``eco2.rst``
+R65    lane   1cddd1a   sign-off        +168.9  0         +15.0   n/a        0      4,682           ``spare.rst``
+R66    top    1cddd1a   sign-off        +113.2  0         +7.6    n/a        0      1,812           ``spare.rst``
+R67    lane   1cddd1a   sign-off 850    +125.4  0         +15.0   n/a        0      4,682           ``spare.rst``
+R68    top    1cddd1a   sign-off 850    +71.4   0         +7.6    n/a        0      1,812           ``spare.rst``
+R69    lane   1cddd1a   sign-off 1000   +27.5   0         +15.2   n/a        0      4,682           ``spare.rst``
+R70    top    1cddd1a   sign-off 1000   +36.4   0         +7.6    n/a        0      1,812           ``spare.rst``
+R71    top    1cddd1a   sign-off E1     +73.5   0         +7.6    n/a        0      1,839           ``spare.rst``
+R72    top    1cddd1a   sign-off E1     +35.6   0         +7.6    n/a        0      1,839           ``spare.rst``
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================

@@ -193,6 +193,67 @@ databases built and judged in the working tree. ``make handoff-850-spare
 handoff-850-eco2`` then wrote both hand-off folders in the same clone
 (40 s, exit 0).
 
+Release 1.2 part of the whole run
+---------------------------------
+
+``make signoff-release-1.2 SIGNOFF_FLAGS=--record`` ran on a clean clone of the
+same commit, 1cddd1a, with an empty HOME and an empty build folder, from 20:26
+on 2026-12-24 to 01:55 on 2026-12-25 (328 minutes, exit 0). It built the 820
+MHz levels to GDS and the ECO 1 sources and synthesis by 20:51, then ran the
+850 MHz and 1 GHz lines side by side (ECO rounds, views, sign-offs, then the
+ECO 1 change and its sign-off) with the five top sign-offs in turn under the
+lock, each 54 to 64 minutes: base 20:52 to 21:56, 850 MHz to 22:57, 1 GHz to
+23:51, 850 MHz ECO 1 to 00:47 and 1 GHz ECO 1 to 01:42. The three lane
+sign-offs ran beside the base top's. The project's own checks followed (01:42
+to 01:55: parasitics of every level, flat timing of the five revisions in both
+modes at both corners (func setup +95.9, +68.6, +19.1, +70.0 and +19.1 ps, hold
++8.0, +8.0, +7.9, +7.9 and +7.9 ps, as in R49 to R56), the ECO limits and
+equivalence of every round and of ECO 1 with the unchanged top differing as it
+must, the scan shift through every final netlist, the design descriptions, the
+floorplan, four-state and macro monitor checks; each passed, and the target
+ended "make signoff-release-1.2: every step passed"). These are R65 to R72,
+with the same verdicts as R49 to R56::
+
+    SIGNOFF OPEN ibwt_lane (not signed off): 26 passed; open: mutants
+    SIGNOFF OPEN ibwt_top (not signed off): 27 passed; open: levels
+    SIGNOFF OPEN ibwt_lane-850 (not signed off): 26 passed; open: mutants, frozen
+    SIGNOFF OPEN ibwt_top-850 (not signed off): 27 passed; open: frozen, levels
+    SIGNOFF OPEN ibwt_top-850-eco1 (not signed off): 28 passed; open: levels
+    SIGNOFF OPEN ibwt_lane-1000 (not signed off): 27 passed; open: mutants
+    SIGNOFF OPEN ibwt_top-1000 (not signed off): 28 passed; open: levels
+    SIGNOFF OPEN ibwt_top-1000-eco1 (not signed off): 28 passed; open: levels
+
+=====  ==================  =======  ======  =========  =====  =================  ========
+run    configuration       setup    hold    power      IR     mutants (control)  earlier
+=====  ==================  =======  ======  =========  =====  =================  ========
+R65    ibwt_lane           +168.9   +15.0   85.8 mW    0.50%  25/30 (19/20)      R49
+R66    ibwt_top            +113.2   +7.6    396.5 mW   1.58%  28/30 (18/20)      R50
+R67    ibwt_lane-850       +125.4   +15.0   88.0 mW    0.52%  25/30 (19/20)      R51
+R68    ibwt_top-850        +71.4    +7.6    397.2 mW   1.58%  28/30 (18/20)      R52
+R69    ibwt_lane-1000      +27.5    +15.2   103.05 mW  0.61%  25/30 (19/20)      R53
+R70    ibwt_top-1000       +36.4    +7.6    456.0 mW   1.81%  29/30 (18/20)      R54
+R71    ibwt_top-850-eco1   +73.5    +7.6    397.2 mW   1.58%  28/30 (18/20)      R55
+R72    ibwt_top-1000-eco1  +35.6    +7.6    456.0 mW   1.81%  29/30 (18/20)      R56
+=====  ==================  =======  ======  =========  =====  =================  ========
+
+Setup (ps) is func at the slow corner, hold (ps) at the fast corner, read from
+each run's report. Lines and branches are 100% at every level, DRC and LVS
+clean. Every figure and verdict equals R49 to R56. ``--record`` wrote
+``runs/signoff.csv`` byte for byte as committed, so the file has no diff. The
+tool rows of ``signoff/pending`` were tried again in this run: the lane's
+mutant check gave the same five survivors and 25 of 30 at all three
+revisions, and the 850 MHz frozen check stopped again on "frozen.start is the
+final layout itself" at both levels.
+
+``scripts/release_sums.sh`` on the run's build folder
+(``sha256_1cddd1a.txt``) gave all 24 SHA-256 of ``sha256_fc23cb0.txt`` again:
+the final DEF, netlist and GDS of both levels of the five revisions of release
+1.2. With the spare-cell part above, both parts of ``make signoff`` have run on
+clean clones of 1cddd1a: 146 and 328 minutes, 474 minutes in all. The release
+1.2 part took 40 minutes more than the same eight configurations at fc23cb0
+(288 minutes), most of it in the top sign-offs (54 to 64 minutes each against
+49 to 57); no step was added to it since then.
+
 Flat timing and scan shift
 --------------------------
 

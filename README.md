@@ -42,7 +42,8 @@ commit ecf2e1d (runs R29 to R33, and R34 run alone in the same clone, see [runs/
 names another run. The whole run of 0a95b8f (R35 to R40: all six sign-offs in
 one pass, with the top sign-offs taking a lock in turn) gave every figure and
 verdict of R29 to R34 again, and so did the whole run of fc23cb0 (R49 to R54,
-with the two ECO 1 tops as R55 and R56). Setup is at the slow corner (SS, 0.63 V, 100 C) with 5%
+with the two ECO 1 tops as R55 and R56) and the release 1.2 part of the whole
+run of 1cddd1a (R65 to R72). Setup is at the slow corner (SS, 0.63 V, 100 C) with 5%
 OCV, hold at the fast corner. Memory timing and power rest on typical-only
 views and are estimates.
 
@@ -163,8 +164,9 @@ runs passed except these, each listed in [signoff/pending](signoff/pending):
   database unchanged. This is a tool item: the project's own ECO limits check
   (`make check-eco`) stands in, and shows 0 changed instances with macros,
   pins, outline, grid and clock tree unchanged. Tried again with signoff
-  1.6d (last in the whole run R49 to R56 of 2026-12-24), the check stops the
-  same way, and the lane's mutant check gave the same five survivors. At 1 GHz, where the rounds changed
+  1.6d (last in the release 1.2 part of the whole run of 1cddd1a, R65 to R72,
+  2026-12-24 and 25), the check stops the same way, and the lane's mutant
+  check gave the same five survivors at all four lane revisions. At 1 GHz, where the rounds changed
   cells, the check passes at both levels.
 
 Open at each level: 820 MHz lane (mutants), 820 MHz top (levels); 850 MHz lane
@@ -189,10 +191,10 @@ of one commit, 1cddd1a:
 | part | configurations | run | time | result |
 |---|---|---|---|---|
 | `signoff-spare-eco2` | spare lane, spare top, ECO 2 top | R62 to R64, clean clone of 1cddd1a, empty HOME, 2026-12-24 16:43 to 19:10 | 146 min | exit 0; verdicts as above; the 15 release 1.2 databases that it builds (820 MHz, 850 MHz, 850 MHz ECO 1) matched [runs/sha256_fc23cb0.txt](runs/sha256_fc23cb0.txt) ([runs/sha256_1cddd1a_spare.txt](runs/sha256_1cddd1a_spare.txt)) |
-| `signoff-release-1.2` | the eight of release 1.2 | not yet run on 1cddd1a | 288 min at fc23cb0 (R49 to R56) | open |
+| `signoff-release-1.2` | the eight of release 1.2 | R65 to R72, clean clone of 1cddd1a, empty HOME, 2026-12-24 20:26 to 2026-12-25 01:55 | 328 min | exit 0; every figure and verdict of R49 to R56; all 24 SHA-256 of [runs/sha256_fc23cb0.txt](runs/sha256_fc23cb0.txt) again ([runs/sha256_1cddd1a.txt](runs/sha256_1cddd1a.txt)) |
 
-Still open: the release 1.2 part on a clean clone of 1cddd1a, which gives its
-verdicts and all 24 SHA-256 again at that commit, and with it release 1.3.
+Both parts together took 474 minutes on clean clones of 1cddd1a
+([runs/spare.rst](runs/spare.rst)), and gave release 1.3 (below).
 `make handoff-850-spare handoff-850-eco2` wrote both hand-off folders in the
 clone of the spare-cell part (40 s). CI passed on a clean clone of 1cddd1a
 with an empty HOME in 1,123 s (18.7 min), beside the build and lane sign-off
@@ -244,10 +246,18 @@ exit 0, most of it the five top sign-offs of 49 to 57 minutes each in turn.
 Each release is named by the commit whose files gave its figures. The
 repository carries no tags.
 
-Release 1.3, which adds the spare-cell and 850 MHz ECO 2 revisions, is not
-named yet. Its commit is to be 1cddd1a, whose files gave every figure of the
-spare-cell and ECO 2 tables above in R62 to R64, once the release 1.2 part of
-`make signoff` has run on a clean clone of the same commit.
+Release 1.3 is commit 1cddd1a, whose files gave every figure of the
+spare-cell and ECO 2 tables above in R62 to R64 and every figure of release
+1.2 again in R65 to R72, the two parts of `make signoff` on clean clones of
+that commit. It delivers the seven revisions (820 MHz, 850 MHz, 1 GHz,
+850 MHz ECO 1, 1 GHz ECO 1, 850 MHz spare and 850 MHz ECO 2), not signed off,
+with the open items listed under Status: the lane's mutant score at every
+lane revision, each top's levels check that waits on it, and at 850 MHz the
+frozen check that cannot judge a round that changed nothing. The release 1.2
+databases in it are byte for byte those of fc23cb0. Later commits add an
+optional list of build folders to `scripts/release_sums.sh`, the ECO 2 steps
+to the tools README, records (the runs' SHA-256 lists, runs/ and the wording
+of `signoff/pending`) and the README; none changes a build input.
 
 Release 1.2 is commit fc23cb0, whose files gave every figure of the ECO 1
 table above in the whole run R49 to R56, and the figures of release 1.1 again.
