@@ -172,7 +172,9 @@ top_env = FLOW_DESIGN=ibwt_top FLOW_BUILD=$(TOP_DIR) FLOW_SDC=$(TOP_SDC) \
   FLOW_LANE_LIB=$(LANE_DIR)/views/ibwt_lane_slow.lib \
   FLOW_LANE_FAST_LIB=$(LANE_DIR)/views/ibwt_lane_fast.lib
 
-$(eval $(call content_stamp,$(TOP_DIR)/stamps/floorplan.sum,$(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEWS) $(TOP_SCRIPTS) flow/top/floorplan.tcl,$(KIT_SETTINGS)))
+# The floorplan's stamp takes in the parts that it sources.
+TOP_FLOORPLAN_PARTS := flow/top/macro_track.tcl flow/top/lanes.tcl flow/top/macros.tcl flow/top/pins.tcl
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/floorplan.sum,$(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEWS) $(TOP_SCRIPTS) flow/top/floorplan.tcl $(TOP_FLOORPLAN_PARTS),$(KIT_SETTINGS)))
 $(TOP_DIR)/db/1_floorplan.odb: $(TOP_DIR)/stamps/floorplan.sum
 	$(call layout,$(top_env),flow/top/floorplan.tcl,$(TOP_DIR)/logs/1_floorplan.log)
 
