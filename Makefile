@@ -12,10 +12,12 @@ include eco/eco_1000.mk
 include eco/eco1.mk
 include eco/spare.mk
 include eco/eco2.mk
+include flow/rect.mk
 include flow/handoff.mk
 include tools/flow.mk
 include tools/eco1.mk
 include tools/eco2.mk
+include tools/rect.mk
 include tools/four_state.mk
 include tools/scan_shift.mk
 include tools/macro_watch.mk
@@ -69,19 +71,22 @@ ci: test-model check-designs-850 check-designs-1000 check-designs-eco1 check-des
     place-lane check-floorplan-lane equiv-lane early-lane place-top check-floorplan-top early-top vt-share four-state \
     scan-shift-lane macro-watch
 
-# Whole sign-off of the eleven configurations
-# It comes in two parts, each of which can run alone on a clean checkout:
+# Whole sign-off of the twelve configurations
+# It comes in three parts, each of which can run alone on a clean checkout:
 # signoff-release-1.2 takes the eight configurations of release 1.2 (the base
 # lane and top, the 850 MHz lane, top and ECO 1 top, and the same four at
-# 1 GHz), and signoff-spare-eco2 the three of the spare-cell line (the spare
-# lane and top, and the ECO 2 top). make signoff runs both in turn.
-.PHONY: signoff signoff-release-1.2 signoff-spare-eco2
+# 1 GHz), signoff-spare-eco2 the three of the spare-cell line (the spare lane
+# and top, and the ECO 2 top), and signoff-rect the rectangular derivative
+# with the spare lane's own sign-off before it. make signoff runs them in
+# turn, since two top sign-offs at once do not fit this machine's memory.
+.PHONY: signoff signoff-release-1.2 signoff-spare-eco2 signoff-rect
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-release-1.2 || failed="$$failed signoff-release-1.2"; \
 	$(MAKE) --no-print-directory signoff-spare-eco2 || failed="$$failed signoff-spare-eco2"; \
+	$(MAKE) --no-print-directory signoff-rect || failed="$$failed signoff-rect"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
-	@echo "make signoff: both parts passed every step"
+	@echo "make signoff: all three parts passed every step"
 
 # Release 1.2
 # The 820 MHz levels are built to GDS first, with the patched copies of the
@@ -177,3 +182,35 @@ signoff-spare-eco2:
 	failed="$$failed$$(sed -n 's/^spare checks failed://p' $(SIGNOFF_SPARE_LOG))"; \
 	if [ -n "$$failed" ]; then echo "make signoff-spare-eco2: failed:$$failed"; exit 1; fi
 	@echo "make signoff-spare-eco2: every step passed"
+
+# Rectangular derivative
+# The spare lane is built as the released flow builds it (the lane, the
+# 850 MHz round, the spare stage) and checked against release 1.3's SHA-256
+# before the derivative's top is built on it. The spare lane's sign-off runs
+# before the derivative's, whose levels check reads its verdict, while the
+# project's own checks of the derivative run beside them.
+SIGNOFF_RECT_BUILD_STEPS := gds-lane views-lane eco-lane gds-lane-850 views-lane-850 spare-lane gds-lane-850-spare \
+  views-lane-850-spare check-rect-lane eco1-sources eco2-sources synth-rect route-rect gds-rect views-rect
+SIGNOFF_RECT_STEPS := signoff-lane-850-spare signoff-top-850-rect
+SIGNOFF_RECT_CHECK_STEPS := check-floorplan-rect check-floorplan-rect-bad check-power-sources-rect spef-lane-850-spare \
+  spef-rect flat-timing-850-rect scan-shift-850-rect equiv-rect four-state-rect picture-rect handoff-850-rect
+SIGNOFF_RECT_LOG := $(SIGNOFF_DIR)/rect_checks.log
+# Once built, the lane and the derivative are taken as they are, so that the
+# two streams never check the same stamps at once
+SIGNOFF_RECT_BUILT := $(addprefix -o ,$(addprefix $(LANE850_SPARE_DIR)/,db/final.odb db/final.def final.gds) \
+  $(addprefix $(RECT_DIR)/,db/4_place.odb db/7_route.odb db/final.def final.gds) $(RECT_NETLIST) \
+  $(LANE850_SPARE_VIEWS) $(RECT_VIEWS) $(ECO2_RTL) $(ECO2_BENCH))
+signoff-rect:
+	@mkdir -p $(SIGNOFF_DIR)
+	@failed=""; for step in $(SIGNOFF_RECT_BUILD_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	( checks_failed=""; for step in $(SIGNOFF_RECT_CHECK_STEPS); do \
+	  $(MAKE) --no-print-directory $(SIGNOFF_RECT_BUILT) $$step || checks_failed="$$checks_failed $$step"; done; \
+	  echo "rect checks failed:$$checks_failed" ) > $(SIGNOFF_RECT_LOG) 2>&1 & checks=$$!; \
+	for step in $(SIGNOFF_RECT_STEPS); do \
+	  $(MAKE) --no-print-directory $(SIGNOFF_RECT_BUILT) $$step || failed="$$failed $$step"; done; \
+	wait $$checks || failed="$$failed rect-checks"; \
+	grep '^rect checks failed' $(SIGNOFF_RECT_LOG) || failed="$$failed rect-checks"; \
+	failed="$$failed$$(sed -n 's/^rect checks failed://p' $(SIGNOFF_RECT_LOG))"; \
+	if [ -n "$$failed" ]; then echo "make signoff-rect: failed:$$failed"; exit 1; fi
+	@echo "make signoff-rect: every step passed"

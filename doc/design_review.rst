@@ -334,3 +334,93 @@ show each fix.
        shift check follows the new order and polarity.
      - scan shift of the spare revision (chains unchanged) and of the ECO 2
        top (chain 0 two flops longer, chain 5 one longer and now inverting)
+
+Rectangular derivative plan
+===========================
+
+The plan for the rectangular derivative (the 850 MHz ECO 2 function built
+anew in a rectangular site of at most 200,000 um2, with the spare lane as a
+hard macro) was reviewed once before work began, against the requirements,
+the plan and the project as released in 1.3. The outline's budgets held
+(505.9 x 395.3 um, 199,982 um2, aspect 1.28; channels 10.04 um; 131, 132 and
+97 pins on the west, east and south edges; a lane load of 90 mW against the
+spare lane's 88.07 mW). The four serious findings and their fixes are below.
+No requirement was eased. The last column names what shows each fix, and the
+run record "Rectangular derivative" gives the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - Spare flops put in at placement with SI and SE tied stop the top's
+       chain stitch ("stitched already" on a connected SI); put in after
+       stitching, the floorplan check fails with "the chains hold N of N+k
+       scan flops".
+     - serious
+     - In a new build the spare flops are stitched into the chains (SE on
+       ``scan_en``, SI on the chain) with only D tied low, and clocked from
+       the ungated ``clk_core`` net. The rectangle's scan stage
+       (``flow/rect/scan.tcl``) adds the islands before global placement
+       with SI open, and the L's stitch takes them in by location. A chain
+       segment may not end on a spare flop, because two such ends are lane
+       scan pins that hold the same value in the functional mode (the flow's
+       constraint check stopped on that in the first placement). A later
+       metal change rewires D and the outputs only.
+     - the floorplan check's chain items (2,000 of 2,000 scan flops on the
+       chains, 24 of 24 spare flops with SI on a chain) and the scan shift of
+       the derivative (2,000 of 2,000 top flops, every chain shifted)
+   * - D2
+     - Making the L's floorplan, buffer, pin and check scripts take the
+       outline as a setting rewrites the frozen scripts of seven released
+       tops (the L's buffer row needs 214 um and gives a negative pair space
+       of -18.2 um in a 123 um strip), and the shared setup file is hashed
+       into every top stage's stamp.
+     - serious
+     - The L's settings and stage scripts stay byte for byte. The rectangle
+       has its own floorplan, buffer, pin and spare scripts and settings
+       (``flow/rect/``), its own build folder (``build/top850_rect``) and
+       stamps (``flow/rect.mk``), and reuses the top's grid, placement, tree,
+       route, view and extraction scripts unchanged. Two L files changed,
+       each without a change for the L: the macro placement procedure moved
+       out of ``flow/top/floorplan.tcl`` into ``flow/top/macro_track.tcl``,
+       which both floorplans source, and the L's chain stitch
+       (``flow/top/chains.tcl``) also refuses a spare flop as a segment end,
+       which the L never has at stitching. The floorplan check has a
+       rectangle branch.
+     - the L's floorplan database rebuilt after the move to the same SHA-256
+       (1_floorplan.def and .odb); SHA-256 of every release 1.3 database on
+       the release commit; the rectangle branch seen failing on
+       ``out_tvalid`` moved to the south edge (``make
+       check-floorplan-rect-bad``)
+   * - D3
+     - Every top configuration reads the L's feed-point list for the IR
+       analysis: 348 of its 2,754 points lie east of x = 505.9 um, off the
+       rectangle, and none lies over the strip north of y 217 um.
+       Regenerating the shared file breaks the L's power-source check and
+       sign-offs.
+     - serious
+     - The rectangle's grid step writes its own feed points from its own
+       bump lattice (1,350 on each supply), ``make power-sources-rect``
+       copies them to ``signoff/ibwt_top-850-rect.power.toml`` and ``make
+       check-power-sources-rect`` compares them; the L's file stays.
+     - the derivative's IR check and its power-source compare (seen failing
+       on one moved point); the L's sign-offs unchanged
+   * - D4
+     - "No lane is rebuilt" fails on a clean checkout, where no built lane
+       exists: the floorplan stops on a missing lane view and the levels
+       check cannot read the lane's report, so the verdict is FAIL, not
+       OPEN. A derivative part beside another part's top sign-off needs about
+       47 GB of a 47 GB machine.
+     - serious
+     - The part (``make signoff-rect``) builds the lane through the 850 MHz
+       round and the spare stage, checks its final DEF, netlist and GDS
+       against release 1.3's SHA-256 (``make check-rect-lane``, seen failing
+       on a changed sum), runs the spare lane's sign-off before the
+       derivative's, and runs in turn with the other parts.
+     - the part's run on a clean clone; its time and peak memory

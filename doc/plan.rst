@@ -826,3 +826,169 @@ and no island ran short, so the mix and grid stand as derived above. The
 stop bit crosses about 330 um from the register block to the distributor's
 start gate, through four spare BUFx4, which is the case the buffer in each
 island is meant for (run record "ECO 2: STOP_ON_ERROR", section "Layout change").
+
+
+Rectangular derivative
+======================
+
+The accelerator's next floorplan moves the host DMA block out of the engine's
+corner to its east side, so the engine's site becomes a rectangle of at most
+200,000 um2 with an aspect of at most 1.3:1, the upstream decoder still on the
+west. The derivative implements the function of the 850 MHz ECO 2 revision
+(the frozen RTL with the ECO 1 and ECO 2 patches, applied to copies under
+``build/eco2/src``) anew in that site at 850 MHz, with four copies of the
+850 MHz spare lane (181.494 x 163.890 um) as a hard macro. Every released
+revision stays as it is. This section derives the floorplan from the lane and
+the site. The flow computes each figure from the same settings
+(``flow/rect/setup.tcl`` after ``flow/top/setup.tcl``), and the run record
+"Rectangular derivative" sets the built figures beside these.
+
+Outline
+-------
+
+The lanes keep the arrangement of the L's west leg. Lanes 0 and 1 stand in the
+north row with their pins south, lanes 2 and 3 in the south row mirrored about
+the x axis with their pins north. The lane edge margin is 5 um, snapped to
+5.022 um (whole sites) across and 5.130 um (whole rows) up; the channel between
+the lanes of a row is 10 um, snapped to 10.044 um; and the band between the
+rows is 57 um, snapped so that the north row starts on a row, to 57.240 um. The
+block of lanes is then
+
+* 2 x 5.022 + 2 x 181.494 + 10.044 = 383.076 um wide, and
+* 2 x 5.130 + 2 x 163.890 + 57.240 = 395.280 um high,
+
+as in the L. The die takes the block's height and the largest whole number of
+sites in width that keeps the area within 200,000 um2: 200,000 / 395.280 =
+505.97 um, so 9,369 sites, 505.926 um. The outline is 505.926 x 395.280 um,
+199,982.4 um2, aspect 1.280. The strip east of the lanes is 505.926 - 383.076 =
+122.850 um wide and the full height. The core stays four rows (1.080 um)
+inside every edge, as in the L.
+
+::
+
+          x=0                 x=383                          x=506
+   y=395  +-------------------+-------------------------------+
+          | u_lane0 | u_lane1 | buf0 |ch| buf1   buf2 |ch| buf3 |  north row
+          | pins S  | pins S  |      (lanes 0 and 1's pairs)   |  y 237.6 to 321.6
+   y=226  +-------------------+                                |
+          | band: in_ > distributor . . . > reorder, streamer  > out_ (east)
+   y=169  +-------------------+                                |
+          | u_lane2 | u_lane3 | buf4 |ch| buf5   buf6 |ch| buf7 |  south row
+          | pins N  | pins N  |      (lanes 2 and 3's pairs)   |  y 75.6 to 159.6
+   y=0    +-------------------+--- clk, rst, reg_, scan_, test_mode (south)
+
+Output buffers
+--------------
+
+The eight 256x128 output buffers are 16.72 x 84 um, with all their pins on the
+west edge. The L's single row of four facing pairs needs 4 x 53.47 + 5 gaps,
+about 214 um, and does not fit a 123 um strip. In the strip they stand as four
+facing pairs in two rows of two:
+
+* A pair is two buffers whose pin edges face each other across a 20 um pin
+  channel (20.034 um in whole sites): 2 x 16.72 + 20.034 = 53.474 um. The
+  even buffer of a pair is mirrored, as in the L.
+* Two pairs take 106.948 um of a row. From the lanes' east edge (378.054 um)
+  to the core's east edge (504.846 um) there are 126.792 um. The west pair
+  stands off the lanes by the lane edge margin (5.022 um), the east pair is
+  flush with the core's east edge, and the 14.822 um left lie between the
+  pairs. A gap between a macro and the core edge of 1 to 14 um would leave rows
+  too short for taps, which the floorplan check forbids; the gap between the
+  pairs is over 14 um, so its rows keep taps and take hold buffers.
+* The north row holds lanes 0 and 1's pairs (buffers 0 to 3), the south row
+  lanes 2 and 3's (buffers 4 to 7), each lane's pair on the same side as in the
+  lane row: the west lane's pair to the west. A lane's output words leave the
+  band's east end and turn at once into its own pair's channel, so the west
+  lanes' words, the L's long class, run about 200 um along the band and no
+  longer round an inner corner.
+* Each row stands 10 um off the band (``buffer_band_gap``), so the region
+  between the rows, at the band's level, is 78.0 um high once each buffer is
+  moved up onto the M4 tracks (north row y 237.6 to 321.6, south row 75.6 to
+  159.6). It holds the reorder and the streamer, which reads all eight
+  buffers through the open ends of the four channels, and the output pins lie
+  east of it.
+
+The register block and the reset controller sit south of the south row, by the
+south pins. North of the north row lies only spare-cell and repair room.
+
+Pins
+----
+
+===========  ==================================  =====  ======================  ============  =====
+edge         ports                               pins   span (um)               pitch (um)    layer
+===========  ==================================  =====  ======================  ============  =====
+west         ``in_``                             131    y 170.9 to 183.9        0.096 to      M4
+                                                                                0.576
+east         ``out_``                            132    y 166.188 to 229.068    0.480 (10     M4
+                                                                                M4 tracks)
+south        ``clk_``, ``rst_``, ``reg_``,       97     x 388.1 to 500.8        0.096 and up  M5
+             ``scan_``, ``test_mode``
+===========  ==================================  =====  ======================  ============  =====
+
+* West: the input stream stays where the L has it, at the band, where the
+  distributor takes it; the pin placer packs it at the band's south end, as in
+  the L.
+* East: the 132 output pins are set one by one on M4 tracks, 10 tracks apart
+  and centred on the band's middle (y 197.64), so that the span (62.9 um) lies
+  inside the 78 um between the buffer rows and no pin is beside a buffer. The
+  four control pins stand in the middle of the data pins, because
+  ``out_tready`` enables every output register, as in the L.
+* South: clocks and resets enter in the 10 um just east of the lanes
+  (x 388.1 to 398.1), which is the L's place for them and the nearest point of
+  the south edge to the lanes and the band, so the trees reach the lane pins as
+  in the L. The register port, scan and ``test_mode`` take the rest of the
+  strip's south edge, by the register block.
+
+The figures are those of the placed database (the floorplan check prints each
+edge's span and pitch).
+
+Tracks
+------
+
+* Across the band (57.240 um), the horizontal layers M4 (0.048 um pitch) and
+  M6 (0.064 um) give 1,192 + 894 = 2,086 tracks, as in the L. The most signals
+  that cross a vertical cut of the band are the four lanes' output-word buses
+  at its east end, 4 x 139 = 556 (``ow_data``, ``ow_addr``, ``ow_valid``,
+  ``ow_last``, ``ow_free``), or two output-word and two page-word buses in its
+  middle, about 570: a quarter of the tracks.
+* Into the strip, between the buffer rows (78.0 um), M4 and M6 give 1,625 +
+  1,218 = 2,843 tracks for those 556 signals, the streamer's 132 output pins
+  and the register block's wires. Nothing has to pass beside a buffer row to
+  reach the pins.
+* Into each pair's channel (20.034 um), the vertical layers M3 (0.036 um), M5
+  (0.048 um) and M7 (0.064 um) give 556 + 417 + 313 = 1,286 tracks for the two
+  buffers' 2 x 267 signal pins. Each pin itself sits on its own M4 track on the
+  buffer's edge.
+
+Power grid and bumps
+--------------------
+
+The rectangle keeps the L's grid: the same straps, widths and pitches on M1,
+M2, M5 and M6 for the top's cells, M7 at the pitch that fits a whole number of
+times between the two lane columns (5.468 um, with the VDD and VSS straps
+straddling each lane's middle), and M8 and M9 at 2.0 um every 6.25 um for each
+supply. The lane columns stand where they do in the L, so the M7 pitch and
+phase are the L's. The bump lattice is the L's 25 um checkerboard with 16 um
+pads, laid over the rectangle: 20 columns by 15 rows, 300 bumps, each feeding
+three points on every M9 strap of its supply under its pad, 1,350 points on
+VDD and 1,350 on VSS. The last column's pads end at 495.5 um, 10.4 um inside
+the east edge. The grid step is the L's (``flow/top/pdn.tcl``), run on the
+rectangle's floorplan, and ``make power-sources-rect`` copies the feed points
+it writes to ``signoff/ibwt_top-850-rect.power.toml``; the L's list stays as it
+is. The IR analysis loads each lane with 90 mW, as for the L, against the
+spare lane's own 88.07 mW, and the top's share of the drop is 2%.
+
+Spare cells and scan
+--------------------
+
+The derivative carries islands of the generic mix of section "Spare cells"
+from placement on: on a 70 um grid wherever a row lies within a quarter pitch
+of the grid point, and two more beside each block of control logic (register
+block, distributor, order FIFO, reorder), whose places a trial global placement
+gives. Each island stands in one row, in free sites, and is held there. As this
+is a new build, every island has a spare flop, clocked from the ungated
+``clk_core`` port net like the other flops (the tree then buffers it), with SE
+on ``scan_en`` and SI on a chain; only its D is tied low. The chain stitch of
+the placement step takes the spare flops in by location like any other flop,
+and may not end a chain segment on one, since spare flops hold the same value
+in the functional mode. A later metal change rewires D and the outputs only.

@@ -21,6 +21,8 @@ TOP_SCAN_CHAINS = 8
 NOTCH_WIDTH_SHARE = (0.35, 0.45)
 NOTCH_HEIGHT_SHARE = (0.40, 0.50)
 LANE_CHANNEL_LIMIT = 12.0
+RECT_AREA_LIMIT = 200000.0
+RECT_ASPECT_LIMIT = 1.3
 PIN_CLEARANCE = 5.0
 KEEP_OUT = 0.5
 
@@ -52,7 +54,7 @@ def read_lef(paths):
             for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
                 if re.search(r"USE (POWER|GROUND)", pin.group(2)):
                     continue
-                for rect in re.finditer(r"RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", pin.group(2)):
+                for rect in re.finditer(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2)):
                     pins.append(tuple(float(value) for value in rect.groups()))
             masters[name] = {
                 "width": float(size.group(1)),
@@ -434,9 +436,114 @@ def check_top(report, design, masters, settings):
     check_scan(report, design, masters, TOP_SCAN_CHAINS)
 
 
+def lane_channels(report, lanes):
+    for first in sorted(lanes):
+        for second in sorted(lanes):
+            if first >= second:
+                continue
+            a, b = lanes[first], lanes[second]
+            if min(a[3], b[3]) - max(a[1], b[1]) > 0:
+                gap = max(a[0], b[0]) - min(a[2], b[2])
+            elif min(a[2], b[2]) - max(a[0], b[0]) > 0:
+                gap = max(a[1], b[1]) - min(a[3], b[3])
+            else:
+                continue
+            # A wider gap is a band that holds the top's own logic, not a plain channel.
+            if gap < 30:
+                report.check(gap <= LANE_CHANNEL_LIMIT, f"channel between {first} and {second} {gap:.2f} um, at most {LANE_CHANNEL_LIMIT}")
+
+
+def check_rect(report, design, masters, settings):
+    """The rectangular derivative: outline, lanes, buffers, pin edges, layers and chains."""
+    die = design["die"]
+    xs, ys = [point[0] for point in die], [point[1] for point in die]
+    x0, x1, y0, y1 = min(xs), max(xs), min(ys), max(ys)
+    width, height = x1 - x0, y1 - y0
+    corners = {(x0, y0), (x1, y0), (x1, y1), (x0, y1)}
+    report.check(len(die) == 4 and set(die) == corners, f"the outline is a rectangle ({len(die)} corners)")
+    report.check(width * height <= RECT_AREA_LIMIT,
+                 f"die {width:.3f} x {height:.3f} um = {width * height:.1f} um2, at most {RECT_AREA_LIMIT:.0f}")
+    aspect = max(width, height) / min(width, height)
+    report.check(aspect <= RECT_ASPECT_LIMIT, f"aspect {aspect:.3f}, at most {RECT_ASPECT_LIMIT}")
+
+    boxes = macro_boxes(design, masters)
+    components = design["components"]
+    lanes = {name: box for name, box in boxes.items() if components[name]["master"] == "ibwt_lane"}
+    buffers = {name: box for name, box in boxes.items() if components[name]["master"] == "fakeram_256x128"}
+    report.check(sorted(lanes) == [f"u_lane{index}" for index in range(4)],
+                 f"{len(lanes)} lanes placed ({', '.join(sorted(lanes))}), u_lane0 to u_lane3 expected")
+    report.check(len(buffers) == 8 and len(boxes) == 12, f"{len(buffers)} output buffers and {len(boxes)} macros, 8 and 12 expected")
+    lane_channels(report, lanes)
+
+    # Lanes 0 and 1 north of the band with their pins south, 2 and 3 south of it
+    # with their pins north, and the west lane of each row to the west
+    band = None
+    if len(lanes) == 4 and all(f"u_lane{index}" in lanes for index in range(4)):
+        north = [lanes["u_lane0"], lanes["u_lane1"]]
+        south = [lanes["u_lane2"], lanes["u_lane3"]]
+        band = (max(box[3] for box in south), min(box[1] for box in north))
+        report.check(band[1] > band[0], f"the band between the lane rows runs from y {band[0]:.2f} to {band[1]:.2f}")
+        report.check(north[0][2] <= north[1][0] and south[0][2] <= south[1][0],
+                     "u_lane0 and u_lane2 stand west of u_lane1 and u_lane3")
+        for name, edge in (("u_lane0", "south"), ("u_lane1", "south"), ("u_lane2", "north"), ("u_lane3", "north")):
+            found = pin_edge(components[name], masters[components[name]["master"]])
+            report.check(found == edge, f"{name} ({ORIENT[components[name]['orient']]}) has its pins on its {found} edge, facing the band")
+        lane_east = max(box[2] for box in lanes.values())
+        inside = [name for name, box in buffers.items() if box[0] < lane_east]
+        report.check(not inside, f"the output buffers stand in the strip east of the lanes (x from {lane_east:.2f})"
+                     + (f", not {inside[0]}" if inside else ""))
+
+    pins = design["pins"]
+    sides = {"west": [], "east": [], "south": [], "north": [], "other": []}
+    for name, pin in pins.items():
+        if pin is None:
+            sides["other"].append(name)
+        elif abs(pin["x"] - x0) < 1.0:
+            sides["west"].append(name)
+        elif abs(pin["x"] - x1) < 1.0:
+            sides["east"].append(name)
+        elif abs(pin["y"] - y0) < 1.0:
+            sides["south"].append(name)
+        elif abs(pin["y"] - y1) < 1.0:
+            sides["north"].append(name)
+        else:
+            sides["other"].append(name)
+    for prefix, side in (("in_", "west"), ("out_", "east"), ("reg_", "south"), ("clk_", "south"), ("rst_", "south"),
+                         ("scan_", "south"), ("test_mode", "south")):
+        group = [name for name in pins if name.startswith(prefix)]
+        wrong = [name for name in group if name not in sides[side]]
+        report.check(bool(group) and not wrong, f"{len(group)} {prefix}* pins on the {side} edge"
+                     + (f", not {wrong[0]}" if wrong else ""))
+    for side in ("west", "east", "south"):
+        places = sorted(pins[name]["y" if side != "south" else "x"] for name in sides[side])
+        if len(places) > 1:
+            steps = [later - earlier for earlier, later in zip(places, places[1:])]
+            print(f"INFO {side} edge: {len(places)} pins from {places[0]:.3f} to {places[-1]:.3f} um, "
+                  f"pitch {min(steps):.3f} to {max(steps):.3f} um")
+    if band:
+        outside = [name for name in pins if name.startswith("in_") and pins[name]
+                   and not band[0] <= pins[name]["y"] <= band[1]]
+        report.check(not outside, "the in_* pins lie level with the band" + (f", not {outside[0]}" if outside else ""))
+    report.check(not sides["north"] and not sides["other"],
+                 "no pin on the north edge or off the edges" + (f" ({(sides['north'] + sides['other'])[0]})"
+                                                               if sides["north"] or sides["other"] else ""))
+
+    core = core_box(design["rows"])
+    check_macros(report, design, masters, buffers, core, 0.27, 0.054)
+    check_layers(report, design, settings, TOP_TOP_LAYER, TOP_SUPPLY_LAYER)
+    check_scan(report, design, masters, TOP_SCAN_CHAINS)
+
+    # Spare flops of this build are ordinary members of the chains
+    spares = [name for name, component in components.items()
+              if name.startswith("spare_") and component["master"].startswith("SDF")]
+    tied = [name for name in spares if not any((name, "SI") in connections for connections in design["nets"].values())]
+    report.check(bool(spares) and not tied, f"{len(spares) - len(tied)} of {len(spares)} spare flops have their SI on a chain"
+                 + (f", not {tied[0]}" if tied else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("level", choices=["lane", "top"])
+    parser.add_argument("level", choices=["lane", "top", "rect"])
     parser.add_argument("--def", dest="def_path", required=True, help="placed design")
     parser.add_argument("--settings", required=True, help="settings.json written by the floorplan step")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF files")
@@ -452,6 +559,8 @@ def main():
             raise Failure(f"settings are for the {settings.get('level')}, not the {options.level}")
         if options.level == "lane":
             check_lane(report, design, masters, settings)
+        elif options.level == "rect":
+            check_rect(report, design, masters, settings)
         else:
             check_top(report, design, masters, settings)
     except (OSError, ValueError, AttributeError, KeyError, Failure) as error:

@@ -73,7 +73,9 @@ set core_flops [snake_order $core_flops]
 # or through buffers and inverters, nor on a flop of the reset controller, whose
 # outputs become the lanes' reset a cycle later. The lane's timing model cannot
 # tell that two of its pins switch together. Nor may a segment end on a
-# synchronizer's first stage.
+# synchronizer's first stage, or on a spare flop of a build that stitches its
+# spares (its D is tied low, so two such ends would be lane pins that hold the
+# same value in the functional mode).
 proc reaches_lane {net depth} {
     if {$net eq "NULL" || $depth > 8} {
         return 0
@@ -94,7 +96,7 @@ proc reaches_lane {net depth} {
 
 proc chain_end_allowed {inst} {
     set name [$inst getName]
-    if {[string match *first_stage* $name] || [string match u_reset.* $name]} {
+    if {[string match *first_stage* $name] || [string match u_reset.* $name] || [string match spare_* $name]} {
         return 0
     }
     expr {![reaches_lane [[$inst findITerm QN] getNet] 0]}
