@@ -192,7 +192,7 @@ signoff-spare-eco2:
 SIGNOFF_RECT_BUILD_STEPS := gds-lane views-lane eco-lane gds-lane-850 views-lane-850 spare-lane gds-lane-850-spare \
   views-lane-850-spare check-rect-lane eco1-sources eco2-sources synth-rect route-rect gds-rect views-rect
 SIGNOFF_RECT_STEPS := signoff-lane-850-spare signoff-top-850-rect
-SIGNOFF_RECT_CHECK_STEPS := check-floorplan-rect check-floorplan-rect-bad check-power-sources-rect spef-lane-850-spare \
+SIGNOFF_RECT_CHECK_STEPS := check-floorplan-rect check-floorplan-rect-bad early-rect check-power-sources-rect spef-lane-850-spare \
   spef-rect flat-timing-850-rect scan-shift-850-rect equiv-rect four-state-rect picture-rect handoff-850-rect
 SIGNOFF_RECT_LOG := $(SIGNOFF_DIR)/rect_checks.log
 # Once built, the lane and the derivative are taken as they are, so that the

@@ -171,8 +171,8 @@ Hand-off views
 The views are built from a clean checkout, and none is committed.
 ``make handoff`` builds the seven revisions, and ``make handoff-820``,
 ``make handoff-850``, ``make handoff-1000``, ``make handoff-850-eco1``,
-``make handoff-1000-eco1``, ``make handoff-850-spare`` or
-``make handoff-850-eco2`` builds one:
+``make handoff-1000-eco1``, ``make handoff-850-spare``,
+``make handoff-850-eco2`` or ``make handoff-850-rect`` builds one:
 
 =========  ======================  =========================  ============================
 revision   ``clk_core``            target                     folder
@@ -184,11 +184,13 @@ ECO 1      850 MHz (1,176 ps)      ``handoff-850-eco1``       ``build/handoff/85
 ECO 1      1 GHz (1,000 ps)        ``handoff-1000-eco1``      ``build/handoff/1000_eco1/``
 spare      850 MHz (1,176 ps)      ``handoff-850-spare``      ``build/handoff/850_spare/``
 ECO 2      850 MHz (1,176 ps)      ``handoff-850-eco2``       ``build/handoff/850_eco2/``
+rectangle  850 MHz (1,176 ps)      ``handoff-850-rect``       ``build/handoff/850_rect/``
 =========  ======================  =========================  ============================
 
 Each folder holds ``ibwt_top/`` for the block and ``ibwt_lane/`` for the lane,
-except the ECO 1 and ECO 2 folders, which hold ``ibwt_top/`` alone with its
-DEF (sections "Functional ECO 1" and "Functional ECO 2"). The spare-cell revision holds both levels, with the top's
+except the ECO 1, ECO 2 and rectangle folders, which hold ``ibwt_top/`` alone
+with its DEF (sections "Functional ECO 1", "Functional ECO 2" and "Rectangular
+derivative"). The spare-cell revision holds both levels, with the top's
 DEF, since a later metal-only change starts from it. Its spare cells
 (``spare_*``) have their inputs tied low and their outputs open.
 Both hold the views below, where ``NAME`` is the folder's name:
@@ -271,6 +273,37 @@ outline, clock tree and lanes unchanged. An integrator takes the top from
 ``build/handoff/850_eco2/`` and the lane's views from
 ``build/handoff/850_spare/ibwt_lane/``. On every other revision, bit 1 of CTRL
 reads 0 and writes to it have no effect.
+
+
+Rectangular derivative
+======================
+
+The rectangular derivative is the same function as the ECO 2 revision (FIRST_ERROR
+and STOP_ON_ERROR included) in a rectangular site for a floorplan that puts the
+host DMA block east of the engine: 505.926 x 395.280 um, 199,982.4 um2, aspect
+1.280, with no notch. Its top was synthesized, placed and routed anew at
+850 MHz. The four lanes are the 850 MHz spare lane, used unchanged: an integrator
+takes the top from ``build/handoff/850_rect/ibwt_top/`` and the lane's views
+from ``build/handoff/850_spare/ibwt_lane/``; the derivative's build checks that
+lane's DEF, netlist and GDS against release 1.3's SHA-256 before it places it.
+The ports, their names and their timing budgets are those of every other
+revision; only their places differ. The upstream decoder stays on the west.
+
+=====  ===================================  =====  =========================  ==============  =====
+edge   interface                            pins   span (um)                  pitch (um)      layer
+=====  ===================================  =====  =========================  ==============  =====
+west   input stream (``in_``)               131    y 170.892 to 183.852       0.096 to 0.576  M4
+east   output stream (``out_``)             132    y 166.188 to 229.068       0.480           M4
+south  clocks, resets (``clk_``, ``rst_``)  4      x 390.732 to 392.556       0.096 to 1.632  M5
+south  ``reg_``, ``scan_``, ``test_mode``   93     x 388.140 to 500.844       0.096 to 78.24  M5
+=====  ===================================  =====  =========================  ==============  =====
+
+The output pins stand 10 M4 tracks apart and centred on the band's middle
+(y 197.64), with ``out_tvalid``, ``out_tlast``, ``out_tuser`` and ``out_tready``
+between ``out_tdata[63]`` and ``out_tdata[64]``. The clock and reset pins lie among the register port's pins at the west end
+of that span. The exact place of every pin is in the LEF. The derivative carries 24 islands of spare cells (``spare_*``),
+each with a spare flop that is on a scan chain (SE on ``scan_en``, D tied low),
+so its chains are 3,126 flops long against the ECO 2 top's 3,118 to 3,152.
 
 
 What was not run

@@ -204,3 +204,17 @@ handoff-850-rect: gds-rect views-rect
 	$(MAKE) --no-print-directory spef-rect
 	$(call handoff_level,850_rect,ibwt_top,$(RECT_DIR),$(rect_env))
 	cp $(RECT_DIR)/db/final.def $(HANDOFF_DIR)/850_rect/ibwt_top/ibwt_top.def
+
+# The same named path classes in the flat timing of the L's ECO 2 top, for the
+# record's comparison (its own constraints, with the 850 MHz additions). There
+# ECO 2 put STOP_ON_ERROR into the spare flop of island 017 and the
+# distributor's copy into that of island 010 (eco/stop_on_error.tcl).
+FLAT_NAMED_ECO2_DIR := $(CHECKS_DIR)/flat_named_850_eco2
+.PHONY: flat-named-850-eco2 $(addprefix flat-named-850-eco2-,$(FLAT_RUNS))
+flat-named-850-eco2: $(addprefix flat-named-850-eco2-,$(FLAT_RUNS))
+$(addprefix flat-named-850-eco2-,$(FLAT_RUNS)): flat-named-850-eco2-%:
+	@rm -f $(FLAT_NAMED_ECO2_DIR)/$*.log
+	$(call layout,$(filter-out FLOW_CHECK_DIR=%,$(call flat850_eco2_env,$*)) FLOW_CHECK_DIR=$(FLAT_NAMED_ECO2_DIR) \
+	  FLOW_NAMED_STOP=spare_017_dff FLOW_NAMED_STOP_COPY=spare_010_dff,flow/top/flat_named.tcl,$(FLAT_NAMED_ECO2_DIR)/$*.log)
+	@grep -q '^Named paths:' $(FLAT_NAMED_ECO2_DIR)/$*.log || \
+	  { echo "flat-named-850-eco2-$*: no named paths in $(FLAT_NAMED_ECO2_DIR)/$*.log"; exit 1; }

@@ -57,8 +57,19 @@ proc class_slack {delay args} {
 set lane_en0 [data_pins [cells_named {u_regs.lane_en[0]}]]
 set core_reset [output_pins [cells_named {u_reset.}]]
 set in_tready [data_pins [cells_named {u_dist.in_tready}]]
-set stop_flops [output_pins [cells_named {u_regs.stop_on_error}]]
-set stop_armed [output_pins [cells_named {u_dist.stop_armed}]]
+# The STOP_ON_ERROR register and the distributor's copy of it carry their RTL
+# names where synthesis made them; a metal change that put them into spare flops
+# names those flops instead.
+set stop_name u_regs.stop_on_error
+if {[info exists ::env(FLOW_NAMED_STOP)]} {
+    set stop_name $::env(FLOW_NAMED_STOP)
+}
+set stop_copy_name u_dist.stop_armed
+if {[info exists ::env(FLOW_NAMED_STOP_COPY)]} {
+    set stop_copy_name $::env(FLOW_NAMED_STOP_COPY)
+}
+set stop_flops [output_pins [cells_named $stop_name]]
+set stop_armed [output_pins [cells_named $stop_copy_name]]
 set classes [list \
     "core reset (u_reset) to u_regs.lane_en\[0\]" [list -from $core_reset -to $lane_en0] \
     "any path to u_regs.lane_en\[0\]" [list -to $lane_en0] \
