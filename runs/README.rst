@@ -59,6 +59,15 @@ clone of the same commit with an empty HOME (328 minutes, 20:26 on
 release 1.2 again, with every figure and verdict of R49 to R56, and their
 databases with the SHA-256 of ``sha256_fc23cb0.txt`` (``sha256_1cddd1a.txt``,
 ``spare.rst``).
+Rows marked rect are the rectangular derivative at 850 MHz, with the base
+constraints at 1,176 ps and 35.3 ps of setup uncertainty (the specification's
+3%): R73 is its flow from synthesis to GDS, timed on extracted wires, with its
+own checks, and R74 the spare lane's sign-off, both in the working tree that
+became 4f33dd5. R75 and R76 are the derivative's part of the whole sign-off,
+``make signoff-rect SIGNOFF_FLAGS=--record`` on a clean clone of 3963219 with
+an empty HOME (66 minutes, 03:34 to 04:41 on 2026-12-25, exit 0): the spare
+lane again, with the figures of R62, and the derivative, OPEN on levels only
+(``rect.rst``, ``sha256_3963219_rect.txt``).
 
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================
 run    level  commit    stage reached   WNS     TNS       hold    overflow   DRC    cell area um2   record
@@ -135,4 +144,8 @@ R69    lane   1cddd1a   sign-off 1000   +27.5   0         +15.2   n/a        0  
 R70    top    1cddd1a   sign-off 1000   +36.4   0         +7.6    n/a        0      1,812           ``spare.rst``
 R71    top    1cddd1a   sign-off E1     +73.5   0         +7.6    n/a        0      1,839           ``spare.rst``
 R72    top    1cddd1a   sign-off E1     +35.6   0         +7.6    n/a        0      1,839           ``spare.rst``
+R73    top    4f33dd5   GDS rect        +66.1   0         +9.6    0          0      1,848           ``rect.rst``
+R74    lane   4f33dd5   sign-off spare  +125.4  0         +14.7   n/a        0      4,772           ``rect.rst``
+R75    lane   3963219   sign-off spare  +125.4  0         +14.7   n/a        0      4,772           ``rect.rst``
+R76    top    3963219   sign-off rect   +73.6   0         +9.7    n/a        0      1,848           ``rect.rst``
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================

@@ -135,6 +135,20 @@ ibwt_top-850-eco2,setup_slack_ns,0.073074
 ibwt_top-850-eco2,synth_cells,7491
 ibwt_top-850-eco2,timed_endpoints,11590
 ibwt_top-850-eco2,wire_length_um,461101
+ibwt_top-850-rect,bench_bytes_per_kcycle,3443
+ibwt_top-850-rect,cell_area_um2,1847.58
+ibwt_top-850-rect,core_area_um2,198040
+ibwt_top-850-rect,die_area_um2,199982
+ibwt_top-850-rect,excepted_endpoints,224
+ibwt_top-850-rect,exceptions,12
+ibwt_top-850-rect,hold_slack_ns,0.00972
+ibwt_top-850-rect,max_delays_ns,2.3955
+ibwt_top-850-rect,period_ns,1.176
+ibwt_top-850-rect,power_mw,397.253
+ibwt_top-850-rect,setup_slack_ns,0.073593
+ibwt_top-850-rect,synth_cells,7277
+ibwt_top-850-rect,timed_endpoints,11638
+ibwt_top-850-rect,wire_length_um,387456
 ibwt_top-850-spare,bench_bytes_per_kcycle,3443
 ibwt_top-850-spare,cell_area_um2,1871.45
 ibwt_top-850-spare,core_area_um2,141916

@@ -12,7 +12,10 @@ FIRST_ERROR register to the routed 850 MHz and 1 GHz tops, which gives two
 more revisions, 850 MHz ECO 1 and 1 GHz ECO 1. Islands of spare cells were
 then put into the routed 850 MHz lane and 850 MHz ECO 1 top (the spare-cell
 revision), and a metal-only ECO 2 wired some of them into that top to add
-STOP_ON_ERROR (the 850 MHz ECO 2 revision). It is not signed off: every
+STOP_ON_ERROR (the 850 MHz ECO 2 revision). The same function was then
+built anew at 850 MHz in a rectangular site of 505.926 x 395.280 um for a chip
+floorplan that moves the host DMA block east of the engine (the rectangular
+derivative, with the spare lane as a hard macro). It is not signed off: every
 revision ends SIGNOFF OPEN at every level, on the items under Status.
 
 ![Routed top](doc/images/ibwt_top_route.png)
@@ -138,9 +141,47 @@ spare islands of both levels in
 [doc/images/ibwt_lane_850_spare.png](doc/images/ibwt_lane_850_spare.png) and
 [doc/images/ibwt_top_850_spare.png](doc/images/ibwt_top_850_spare.png)).*
 
+The rectangular derivative ([runs/rect.rst](runs/rect.rst), floorplan
+derived in the design specification's section "Rectangular derivative"): the
+ECO 2 function built anew at 850 MHz, with four copies of the 850 MHz spare
+lane, judged by R76 in the derivative's part of `make signoff` on a clean
+clone of 3963219 (R73 is the flow and its own checks in the working build of
+4f33dd5):
+
+| target | specification | rectangular derivative | 850 MHz ECO 2 L, for comparison | run, commit |
+|---|---|---|---|---|
+| die area, aspect | at most 200,000 um2, at most 1.3:1 | 505.926 x 395.280 um, 199,982.4 um2, 1.280 | 252,385 um2 box (L) | R73, floorplan check |
+| floorplan | lanes 2 x 2 with the band between, buffers in the strip, `in_` west, `out_` east, the rest south | as specified; four facing buffer pairs in two rows beside the band; 131, 132 and 97 pins; channels 9.88 um; the check fails on `out_tvalid` moved south | n/a | `make check-floorplan-rect check-floorplan-rect-bad` at 4f33dd5 |
+| spare cells | generic mix on a grid and beside control logic, about 1 to 2% of the standard-cell area, flops on the chains | 24 islands, 336 cells, 36.04 um2 (1.95%), 24 flops all on the chains; every row site within 65.1 um of an island | 24 islands, 325 cells, 32.03 um2 (1.74%), 13 flops off the chains | R73 |
+| lane | the 850 MHz spare lane, unchanged | DEF, netlist and GDS equal release 1.3's SHA-256 | the same lane | `make check-rect-lane` |
+| core clock | 850 MHz (1,176 ps), setup uncertainty 35.3 ps | setup +73.6 ps | +73.1 ps | R76 at 3963219 |
+| hold | no negative slack | +9.7 ps | +7.6 ps | R76 at 3963219 |
+| power, IR drop | estimate; 2% top, each lane loaded at 90 mW | 397.25 mW, 1.568% (VSS), 1.084% (VDD) | 397.25 mW, 1.58% | R76 at 3963219 |
+| DRC, LVS, routing | clean, signals to M7 | clean, 0 router markers, 387,456 um of wire | clean, 461,101 um | R73, R76 |
+| SLVT share | at most 32% | 0% | 0% | R73 |
+| cells | n/a | 7,277 at synthesis (at 1,176 ps), 14,536 routed | 7,491, 15,053 | R76, R73 |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 18 of 20; 100% and 100% | 28 of 30, 18 of 20; 100% and 100% | R76 at 3963219 |
+| throughput | at least 2,900 bytes per 1,000 cycles | 3,443 | 3,443 | R76 at 3963219 |
+| sign-off | SIGNOFF PASS | not signed off: OPEN (levels, waiting on the spare lane) | OPEN (levels) | R76 at 3963219 |
+| flat timing, both modes and corners | no negative slack | func setup +66.1 ps, hold +9.4 ps; shift setup +398.8 ps, hold +9.4 ps | func +70.7 / +7.9 ps, shift +291.9 / +7.9 ps | `make flat-timing-850-rect`, `make flat-named-850-eco2` at 3963219 |
+| named paths (flat, func, slow) | n/a | core reset to `u_regs.lane_en[0]` +158.7 ps; west lanes' output words +306.5 ps; STOP_ON_ERROR flop +461.6 ps; `in_tvalid` to `u_dist.in_tready` +127.0 ps | +70.7, +201.0, +205.1, +81.3 ps | the same |
+| equivalence | the RTL patched by ECO 1 and ECO 2 | EQUIVALENT | EQUIVALENT | `make equiv-rect` |
+| scan shift | every chain shifted | 2,000 top flops (24 spare) on 8 chains of 3,126 with the lanes, all shifted | chains of 3,118 to 3,152 | `make scan-shift-850-rect` |
+| four-state reset, netlist | outputs known after reset | passes on the routed netlists, with the two scan-output checks taken out (they fail on a stitched chain end) | RTL only | `make four-state-rect` |
+
+![Rectangular derivative](doc/images/ibwt_top_850_rect.png)
+
+*The routed rectangular derivative (R73): lanes 0 and 1 north of the band,
+lanes 2 and 3 mirrored south of it, and the strip east of them with the eight
+output buffers as four facing pairs in two rows, the reorder and streamer
+between the rows and the output pins on the east edge. The band's east end and
+the strip, with the 336 spare cells in red, are in
+[doc/images/ibwt_top_850_rect_strip.png](doc/images/ibwt_top_850_rect_strip.png)
+(`make picture-rect`).*
+
 ## Status
 
-No level of any revision is signed off. Every check of the eleven sign-off
+No level of any revision is signed off. Every check of the twelve sign-off
 runs passed except these, each listed in [signoff/pending](signoff/pending):
 
 - The lane's mutant score is 83.3% (25 of 30) against the sign-off's bar of
@@ -172,21 +213,35 @@ runs passed except these, each listed in [signoff/pending](signoff/pending):
 Open at each level: 820 MHz lane (mutants), 820 MHz top (levels); 850 MHz lane
 (mutants, frozen), 850 MHz top (frozen, levels); 1 GHz lane (mutants), 1 GHz
 top (levels); 850 MHz ECO 1 top and 1 GHz ECO 1 top (levels); 850 MHz spare
-lane (mutants), 850 MHz spare top and 850 MHz ECO 2 top (levels). Timing, IR
-drop, DRC, LVS and every other check pass at all eleven.
+lane (mutants), 850 MHz spare top, 850 MHz ECO 2 top and the rectangular
+derivative (levels). Timing, IR drop, DRC, LVS and every other check pass at
+all twelve.
 
 The spare-cell revision's lane ends OPEN on the lane's mutant item, and the
 spare and ECO 2 tops on their levels checks, which wait on that lane (all in
 [signoff/pending](signoff/pending)). Every other check of R62 to R64 passed.
 
-`make signoff` now runs all eleven configurations as two parts, each of which
+The rectangular derivative (R76) ends OPEN on its levels check only, which
+waits on the spare lane (R75); every other check passed. Its part of `make
+signoff` (`make signoff-rect`, R75 and R76 on a clean clone of 3963219, empty
+HOME) took 66 minutes (builds 5, the spare lane's sign-off 15, the derivative's
+46), with a peak of 21.7 GB of the machine's memory in use (sampled every
+10 s, during the derivative's sign-off).
+CI does not build the derivative: the spare lane's route, 850 MHz round and
+spare stage, the derivative's synthesis, placement and floorplan check and its
+early sign-off would add about two minutes to a CI run of 17 to 19 minutes,
+against a limit of 20, so they run in `make signoff-rect` (where every one of
+them passed) and not in `make ci`.
+
+`make signoff` runs all twelve configurations as three parts, each of which
 runs alone on a clean checkout: `make signoff-release-1.2` (the eight
-configurations of release 1.2) and `make signoff-spare-eco2` (the spare lane
-and top and the ECO 2 top). A top's sign-off takes up to 23.6 GB in one
+configurations of release 1.2), `make signoff-spare-eco2` (the spare lane and
+top and the ECO 2 top) and `make signoff-rect` (the spare lane and the
+rectangular derivative). A top's sign-off takes up to 23.6 GB in one
 process (sampled in the run of 1cddd1a), so two would not fit at once in the
-47 GB machine with a margin, and the tops run in turn. The whole of both parts
-is about seven hours, more than a session, so the parts run on clean clones
-of one commit, 1cddd1a:
+47 GB machine with a margin, and the tops run in turn, as do the parts. The
+whole is about nine hours, more than a session, so the parts run on clean
+clones of one commit. Release 1.3's two parts ran on 1cddd1a:
 
 | part | configurations | run | time | result |
 |---|---|---|---|---|
@@ -195,6 +250,20 @@ of one commit, 1cddd1a:
 
 Both parts together took 474 minutes on clean clones of 1cddd1a
 ([runs/spare.rst](runs/spare.rst)), and gave release 1.3 (below).
+
+For release 1.4 the three parts run on clean clones of 3963219. So far:
+
+| part | configurations | run | time | result |
+|---|---|---|---|---|
+| `signoff-rect` | spare lane, rectangular derivative | R75, R76, clean clone of 3963219, empty HOME, 2026-12-25 03:34 to 04:41 | 66 min | exit 0; spare lane OPEN (mutants), derivative OPEN (levels); its own checks all passed; the spare lane's SHA-256 equal release 1.3's ([runs/sha256_3963219_rect.txt](runs/sha256_3963219_rect.txt)) |
+| `signoff-spare-eco2` | spare lane, spare top, ECO 2 top | not yet run on 3963219 | | |
+| `signoff-release-1.2` | the eight of release 1.2 | not yet run on 3963219 | | |
+
+Their build steps alone (every level's GDS of the seven released revisions, no
+sign-off) ran on a clean clone of 4f33dd5, whose build inputs for those
+levels equal 3963219's, in 636 s, and all 33 final DEF, netlist and GDS files
+equal release 1.3's SHA-256 ([runs/sha256_4f33dd5.txt](runs/sha256_4f33dd5.txt)).
+Their verdicts on the new commit wait for the two parts' sign-offs.
 `make handoff-850-spare handoff-850-eco2` wrote both hand-off folders in the
 clone of the spare-cell part (40 s). CI passed on a clean clone of 1cddd1a
 with an empty HOME in 1,123 s (18.7 min), beside the build and lane sign-off
@@ -245,6 +314,12 @@ exit 0, most of it the five top sign-offs of 49 to 57 minutes each in turn.
 
 Each release is named by the commit whose files gave its figures. The
 repository carries no tags.
+
+Release 1.4, which adds the rectangular derivative, is not named yet. Its
+candidate is 3963219: the derivative's part of `make signoff` ran on a clean
+clone of it (R75, R76), and the release 1.3 databases rebuild from it to their
+SHA-256; the spare-cell and release 1.2 parts have still to run on clean clones
+of it, for the verdicts of the seven released revisions on that commit.
 
 Release 1.3 is commit 1cddd1a, whose files gave every figure of the
 spare-cell and ECO 2 tables above in R62 to R64 and every figure of release
@@ -314,7 +389,7 @@ and equivalence, plus OpenROAD, Verilator, Python 3 and GNU make. Only a
 | `make place-lane`, `make place-top` | synthesis, floorplan, power grid, scan swap and placement of one level |
 | `make gds-lane`, `make gds-top` | each level through clock tree, routing and fill to GDS |
 | `make views-lane`, `make views-top`, `make spef-lane`, `make spef-top` | LEF and Liberty for each corner of both levels, and SPEF of both levels |
-| `make signoff` | the whole sign-off of all eleven configurations from a clean checkout, as its two parts in turn; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole sign-off of all twelve configurations from a clean checkout, as its three parts in turn; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make signoff-release-1.2` | both levels to GDS, the ECO rounds and the ECO 1 change, the sign-off of the five revisions of release 1.2 (eight configurations: lane and top at 820 MHz, 850 MHz and 1 GHz, and the two ECO 1 tops), and the project's own checks of them |
 | `make signoff-spare-eco2` | the 850 MHz line built up to its routed ECO 1 top, the spare lane and top and the ECO 2 top, their three sign-offs in turn, and their own checks (SPEF, flat timing, scan shift, ECO 2 equivalence, design check, hand mutants) |
 | `make eco-lane`, `make eco-top` | ECO round 1 of each level at 850 MHz on a copy of the routed 820 MHz database |
@@ -335,6 +410,10 @@ and equivalence, plus OpenROAD, Verilator, Python 3 and GNU make. Only a
 | `make eco2-sources`, `make synth-eco2`, `make bench-top-eco2`, `make function-top-eco2`, `make eco2-mutants` | the ECO 2 patched copies under `build/eco2/src/`, their synthesis, the bench alone or with coverage and mutants, and the hand mutants of the new logic |
 | `make eco2-top`, `make gds-top-850-eco2`, `make views-top-850-eco2`, `make picture-eco2` | the metal-only ECO 2 change on the routed spare top (`eco/stop_on_error.tcl`), its GDS, views and pictures |
 | `make equiv-eco2`, `make flat-timing-850-eco2`, `make scan-shift-850-eco2`, `make signoff-top-850-eco2` | equivalence of the ECO 2 top with the RTL patched by ECO 1 and ECO 2 (and the unchanged spare top's seen difference, `equiv-eco2-unchanged`), its flat timing, scan shift and sign-off |
+| `make signoff-rect` | the derivative's part of `make signoff`: the spare lane built as released and checked against release 1.3's SHA-256, the derivative built to GDS, the spare lane's and the derivative's sign-offs in turn, and its own checks beside them |
+| `make synth-rect`, `make place-rect`, `make route-rect`, `make gds-rect`, `make views-rect`, `make spef-rect`, `make picture-rect` | the rectangular derivative's synthesis at 1,176 ps and its layout stages (`flow/rect/` for floorplan, buffers, pins and spare islands, the top's scripts for the rest), views, SPEF and pictures |
+| `make check-floorplan-rect`, `make check-floorplan-rect-bad`, `make early-rect`, `make check-rect-lane`, `make power-sources-rect`, `make check-power-sources-rect` | the derivative's floorplan check and its seen failure, early sign-off, the lane's SHA-256 against release 1.3, and its own bump feed points |
+| `make signoff-top-850-rect`, `make flat-timing-850-rect`, `make flat-named-850-eco2`, `make scan-shift-850-rect`, `make equiv-rect`, `make four-state-rect`, `make handoff-850-rect` | the derivative's sign-off, flat timing with named path classes (and the same classes in the L's ECO 2 top), scan shift, equivalence, four-state reset check of the netlists and hand-off |
 | `make macro-watch` | the top testbench with a monitor of every lane macro's enables |
 | `make flat-timing`, `make flat-timing-850`, `make flat-timing-1000` | flat timing of the routed top with its four lanes, in both modes at the slow and fast corners, at each revision's period |
 | `make scan-shift` | a pattern shifted through every chain of the routed lane and top netlists |
