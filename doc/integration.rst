@@ -11,7 +11,10 @@ The block comes in five revisions with the same outline and pins: the base at
 ECO 1 revision of each of those two, which adds the FIRST_ERROR register. The ports and registers are
 specified in *Fluorite-IBWT port and register specification*, and the design,
 floorplan and budgets in *Fluorite-IBWT design specification*. These notes
-cover what the chip around the block has to provide. Measured figures and the
+cover what the chip around the block has to provide. The later revisions
+(spare cells, ECO 2) keep the L as well; the rectangular derivative, for a
+chip floorplan with the host DMA block to the east, has an outline and pin
+places of its own (section "Rectangular derivative"). Measured figures and the
 sign-off state of each level are recorded in ``runs/``.
 
 

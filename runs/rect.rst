@@ -251,6 +251,10 @@ Equivalence, scan, reset, function
   check fails and names the file.
 * ``make check-power-sources-rect``: the committed feed points equal the built
   grid's; with one point moved in the committed file it fails.
+* The named path classes (``flow/top/flat_named.tcl``) stop when a class's
+  cells are not found: on the L's ECO 2 top, before the STOP_ON_ERROR flops'
+  names could be given, the run failed with ``no cell is named
+  u_regs.stop_on_error...`` rather than report an empty class.
 
 Beside the L
 ------------
