@@ -68,6 +68,11 @@ became 4f33dd5. R75 and R76 are the derivative's part of the whole sign-off,
 an empty HOME (66 minutes, 03:34 to 04:41 on 2026-12-25, exit 0): the spare
 lane again, with the figures of R62, and the derivative, OPEN on levels only
 (``rect.rst``, ``sha256_3963219_rect.txt``).
+R77 to R79 are the spare-cell part, ``make signoff-spare-eco2
+SIGNOFF_FLAGS=--record`` on a clean clone of 3963219 with an empty HOME (129
+minutes, 04:48 to 06:58 on 2026-12-25, exit 0): every figure and verdict of R62
+to R64, no change to ``signoff.csv``, and every database with the SHA-256 of
+``sha256_1cddd1a_spare.txt`` (``sha256_3963219_spare.txt``).
 
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================
 run    level  commit    stage reached   WNS     TNS       hold    overflow   DRC    cell area um2   record
@@ -148,4 +153,7 @@ R73    top    4f33dd5   GDS rect        +66.1   0         +9.6    0          0  
 R74    lane   4f33dd5   sign-off spare  +125.4  0         +14.7   n/a        0      4,772           ``rect.rst``
 R75    lane   3963219   sign-off spare  +125.4  0         +14.7   n/a        0      4,772           ``rect.rst``
 R76    top    3963219   sign-off rect   +73.6   0         +9.7    n/a        0      1,848           ``rect.rst``
+R77    lane   3963219   sign-off spare  +125.4  0         +14.7   n/a        0      4,772           ``rect.rst``
+R78    top    3963219   sign-off spare  +72.7   0         +7.6    n/a        0      1,871           ``rect.rst``
+R79    top    3963219   sign-off E2     +73.1   0         +7.6    n/a        0      1,871           ``rect.rst``
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================

@@ -287,9 +287,12 @@ What failed or went unchecked
 * No level is signed off. The derivative ends OPEN on its levels check, which
   waits on the spare lane's mutant tool item; every other check passed.
 * The release 1.3 databases rebuilt to their SHA-256 from a clean clone of
-  4f33dd5 (``sha256_4f33dd5.txt``), but their verdicts on the release
-  candidate wait for the release 1.2 part (about 330 minutes) and the
-  spare-cell part of ``make signoff`` on clean clones of it.
+  4f33dd5 (``sha256_4f33dd5.txt``). The spare-cell part of ``make signoff``
+  then ran on a clean clone of the release candidate 3963219 (R77 to R79, 129
+  minutes, exit 0) with every figure and verdict of R62 to R64 and every
+  SHA-256 of ``sha256_1cddd1a_spare.txt``. The release 1.2 part (about 330
+  minutes) has still to run on a clean clone of it, for the verdicts of the
+  eight configurations of release 1.2 on that commit.
 * CI does not build the derivative (about two minutes more than its 20-minute
   limit allows with a margin); ``make signoff-rect`` runs its placement,
   floorplan check and early sign-off.

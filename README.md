@@ -256,14 +256,15 @@ For release 1.4 the three parts run on clean clones of 3963219. So far:
 | part | configurations | run | time | result |
 |---|---|---|---|---|
 | `signoff-rect` | spare lane, rectangular derivative | R75, R76, clean clone of 3963219, empty HOME, 2026-12-25 03:34 to 04:41 | 66 min | exit 0; spare lane OPEN (mutants), derivative OPEN (levels); its own checks all passed; the spare lane's SHA-256 equal release 1.3's ([runs/sha256_3963219_rect.txt](runs/sha256_3963219_rect.txt)) |
-| `signoff-spare-eco2` | spare lane, spare top, ECO 2 top | not yet run on 3963219 | | |
+| `signoff-spare-eco2` | spare lane, spare top, ECO 2 top | R77 to R79, clean clone of 3963219, empty HOME, 2026-12-25 04:48 to 06:58 | 129 min | exit 0; every figure and verdict of R62 to R64, no change to `signoff.csv`; all 24 databases that it builds equal release 1.3's SHA-256 ([runs/sha256_3963219_spare.txt](runs/sha256_3963219_spare.txt)); peak 23.1 GB in use |
 | `signoff-release-1.2` | the eight of release 1.2 | not yet run on 3963219 | | |
 
 Their build steps alone (every level's GDS of the seven released revisions, no
 sign-off) ran on a clean clone of 4f33dd5, whose build inputs for those
 levels equal 3963219's, in 636 s, and all 33 final DEF, netlist and GDS files
 equal release 1.3's SHA-256 ([runs/sha256_4f33dd5.txt](runs/sha256_4f33dd5.txt)).
-Their verdicts on the new commit wait for the two parts' sign-offs.
+The spare-cell line's verdicts on 3963219 are those of R77 to R79; the eight
+of release 1.2 wait for that part's sign-offs on 3963219.
 `make handoff-850-spare handoff-850-eco2` wrote both hand-off folders in the
 clone of the spare-cell part (40 s). CI passed on a clean clone of 1cddd1a
 with an empty HOME in 1,123 s (18.7 min), beside the build and lane sign-off
@@ -316,10 +317,11 @@ Each release is named by the commit whose files gave its figures. The
 repository carries no tags.
 
 Release 1.4, which adds the rectangular derivative, is not named yet. Its
-candidate is 3963219: the derivative's part of `make signoff` ran on a clean
-clone of it (R75, R76), and the release 1.3 databases rebuild from it to their
-SHA-256; the spare-cell and release 1.2 parts have still to run on clean clones
-of it, for the verdicts of the seven released revisions on that commit.
+candidate is 3963219: the derivative's part and the spare-cell part of `make
+signoff` ran on clean clones of it (R75, R76 and R77 to R79), and the release
+1.3 databases rebuild from it to their SHA-256; the release 1.2 part (about
+330 minutes) has still to run on a clean clone of it, for the verdicts of the
+five revisions of release 1.2 on that commit.
 
 Release 1.3 is commit 1cddd1a, whose files gave every figure of the
 spare-cell and ECO 2 tables above in R62 to R64 and every figure of release
