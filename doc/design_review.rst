@@ -136,7 +136,9 @@ results are recorded in ``runs/``.
        ``rst_core_n`` falls, because the assertion also passes the
        synchronizer.
      - minor
-     - The lag is stated as a bound of 4 cycles.
+     - The lag is stated as a bound of 5 cycles after the first clock edge
+       at which the reset is low, because the synchronizer can take a reset
+       that falls just before that edge one edge late.
      - test=core_reset checks the bound
 
 The review also recomputed, and found sound, the successor walk and byte order,

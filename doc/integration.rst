@@ -72,9 +72,9 @@ too:
 
 * The upstream sender must start again with a header beat. The block takes
   the first beat after the reset as a header, whatever the sender meant by it.
-* The downstream receiver must discard the page it was receiving. That page
-  never gets its ``out_tlast``, and the next beat after the reset is the first
-  beat of a new page.
+* A page whose last beat was not taken before ``out_tvalid`` fell never gets
+  its ``out_tlast``, and the downstream receiver must discard it. The next beat
+  after the reset is the first beat of a new page.
 
 The simplest way is to reset both neighbours from the same source as
 ``rst_core_n``. If they stay up, the accelerator's control must flush the
@@ -87,10 +87,9 @@ A register port reset disturbs no page, so the stream neighbours carry on. It
 abandons the register access in flight, which may or may not have been
 performed and is never acknowledged. The bridge must therefore drop
 ``reg_req`` and wait for ``reg_ack`` to be low before its next request, and
-software treats the access as failed. A read can simply be repeated. Before
-it repeats a write, software reads the register back, because a write to
-ERROR that was already performed could clear a newer error of the same kind
-the second time.
+software treats the access as failed. A read can simply be repeated. An
+abandoned write to ERROR is not repeated. Software reads ERROR again and
+clears the bits it reads, as in any clearing.
 
 
 Register port

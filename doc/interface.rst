@@ -80,8 +80,11 @@ bytes of block 0 are ``0x00``, ``0x01``, up to ``0x0F``, the first data beat is
 
 ``in_tready`` is low while the block cannot take a beat. Between pages that is
 while ``ENGINE_EN`` is low or no enabled lane holds a free page credit. Inside a
-page it is low at least while a short page is padded. The sender must not rely
-on any rate.
+page it is low at least while a short page is padded. While ``ENGINE_EN`` is 1
+and an enabled lane holds no page, a header is taken in the cycle it is
+offered. This holds from the ``reg_ack`` of the CTRL write that set these bits,
+and from 40 cycles after the end of a core reset (``E1`` in section "Resets").
+Beyond that, the sender must not rely on any rate.
 
 Output pages
 ------------
@@ -107,7 +110,9 @@ case              what the block does                           ERROR bit
 short page        ``in_tlast`` on beat ``m`` of 1 to 256 (the   SHORT_PAGE
                   header is beat 1). The beats taken are used,
                   and the page is padded with zero data beats
-                  up to 256 while ``in_tready`` is low.
+                  up to 256 while ``in_tready`` is low. The
+                  padding beats follow the ``in_tlast`` beat
+                  at one a cycle.
 long page         no ``in_tlast`` on beats 1 to 257. The page   LONG_PAGE
                   ends with beat 257. Then input beats are
                   taken and dropped up to and including the
@@ -145,7 +150,7 @@ reference model's generated text pages (``tests/cases/text_pages.hex``).
 =======================================================  ======
 page                                                     cycles
 =======================================================  ======
-queue contention page (see below)                        5,866
+queue contention page, all four origins 0 (see below)    5,866
 zero page (every byte and origin 0)                      5,804
 zero page with origins 0, 12, 8 and 4                    6,827
 block 0 of text page 0 in all four blocks, one origin    5,804
@@ -193,8 +198,9 @@ Outside a core reset and with ``clk_core`` running, ``reg_ack`` rises within 8
 falls within 8 ``clk_reg`` cycles after the first rising edge at which ``reg_req``
 is low.
 
-An access is performed at one ``clk_core`` edge. A read returns the register's
-value before any update made at that edge, so a counter that increments at the
+An access is performed at one ``clk_core`` edge and belongs to the cycle that
+this edge ends. A read returns the register's value before any update made at
+that edge, so a counter that increments at the
 same edge shows the new value on the next read. A write takes effect at that
 edge. Seen from the port, a read returns a value that the register held at
 some time between the rise of ``reg_req`` and the rise of ``reg_ack``. All 32 bits
@@ -239,7 +245,10 @@ STATUS
 bits     name          meaning
 =======  ============  ==================================================
 3:0      LANE_BUSY     bit ``L`` set while a page is inside lane ``L``
-                       (``lane_busy`` of that lane)
+                       (``lane_busy`` of that lane). The bit is set 5
+                       cycles after a header for lane ``L`` is taken on
+                       ``in_``, and clears before the lane's last page is
+                       presented on ``out_``.
 8        INPUT_BUSY    a page is in the distributor, from its header until
                        its last input beat is taken (dropped beats of a
                        long page included) and its padding is sent
@@ -261,7 +270,11 @@ bits     name           set by
 
 The bits are sticky and writing 1 to a bit clears it. They are set in the cycle
 a page's order entry is pushed, which is the cycle its last beat is passed to
-a lane, and so no later than the page's first output beat.
+a lane, and so no later than the page's first output beat. The order entry is
+pushed in the cycle after the page's 257th beat, whether that beat was taken
+or padded. ERROR, PAGES_IN and ERROR_PAGES therefore change one cycle after a
+257th beat is taken on ``in_``, and ``258 - m`` cycles after an ``in_tlast`` on
+beat ``m`` of a short page.
 
 PAGES_IN, PAGES_OUT and ERROR_PAGES are 32-bit counters that wrap from
 ``2^32 - 1`` to 0. PAGES_IN counts each page when its order entry is pushed, and
@@ -377,19 +390,21 @@ values and clears the counters. It leaves the register handshake alone.
 =====================================  ===================================================
 signal or event                        bound
 =====================================  ===================================================
-``in_tready`` and ``out_tvalid`` low   from at most 4 cycles after ``E0`` until the reset
+``in_tready`` and ``out_tvalid`` low   from at most 5 cycles after ``E0`` until the reset
                                        ends
 end of the reset                       no earlier than 16 and no later than 32 cycles
                                        after ``E1``
-first header taken                     a header presented from ``E1`` on is taken no
-                                       later than 40 cycles after ``E1``
+first header taken                     while CTRL holds its reset value, a header
+                                       presented from ``E1`` on is taken no later
+                                       than 40 cycles after ``E1``
 =====================================  ===================================================
 
 After the reset the registers hold their reset values, so ``ENGINE_EN`` and all
 lane are enabled, STATUS and the counters are zero and the first page goes to
 lane 0. The first beat the block takes is a header, so the upstream sender must
-start again with a header. A page that was partly sent on ``out_`` when the reset
-came never gets its ``out_tlast``, and the downstream receiver must discard it.
+start again with a header. A page whose last beat was not taken before
+``out_tvalid`` fell never gets its ``out_tlast``, and the downstream receiver
+must discard it.
 The next page on ``out_`` starts with its first beat.
 
 A register access keeps its handshake through a core reset:
@@ -416,9 +431,10 @@ including one raised in the first ``clk_reg`` cycle after ``rst_reg_n`` rises, i
 performed exactly once and acknowledged within 16 ``clk_reg`` cycles after
 ``F1``.
 
-After either reset, each side of the handshake starts a new request only once
-it has seen the other side's level low. An acknowledge left over from before a
-reset is therefore never taken for a new one.
+After either reset, the host raises a new request only once it sees ``reg_ack``
+low, and the block passes a request on only once its acknowledge from before
+the reset has fallen. An acknowledge left over from before a reset is
+therefore never taken for a new one.
 
 
 Scan shift
