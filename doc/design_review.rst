@@ -181,7 +181,8 @@ covers each of them.
    * - After a core reset in the middle of a page, the block and its stream
        neighbours can disagree on where a page starts.
      - After a core reset the upstream sender starts with a header beat, and
-       the downstream receiver discards the partial page, which gets no
+       the downstream receiver discards a page whose last beat was not taken
+       before ``out_tvalid`` fell, since that page never gets its
        ``out_tlast``. Integration resets or flushes both neighbours to match.
      - test=core_reset
 
