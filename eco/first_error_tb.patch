@@ -155,9 +155,80 @@
      check_idle_registers("after a shift and both resets");
    endtask
  
-@@ -1829,7 +1871,17 @@
-     logic [31:0] ctrl_old;
-     int idle_reg_cycles;
+@@ -1894,6 +1936,70 @@
+     reset_request_watch = 1'b0;
+   endtask
+ 
++  // A clear of SHORT_PAGE raised after rst_reg_n falls and held through the reset, while a
++  // short page is pushed. The clear acts once, after F1, so the page finds SHORT_PAGE set and
++  // FIRST_ERROR keeps its number.
++  task automatic clear_held_through_port_reset(input int raise_ps);
++    logic [31:0] value;
++    int page;
++    int waited;
++    string what;
++
++    wait_drained(40000, "pages before a clear held through a register-port reset");
++    reg_expect(ADDR_ERROR, 32'h1, "before a clear held through a register-port reset");
++    reg_expect(ADDR_FIRST_ERROR, 32'(first_error_page), "before a clear held through a register-port reset");
++    write_in_port_reset(ADDR_ERROR, 32'h1, raise_ps);
++
++    // Page with in_tlast on beat 2, pushed before rst_reg_n rises
++    repeat (3) @(posedge clk_reg);
++    fill_page(-1);
++    random_origins();
++    page = pages_sent;
++    send_page(KIND_SHORT, 2);
++    wait_input_taken(20000, "short page in a register-port reset");
++    release_port_reset(1);
++    reset_request_watch = 1'b0;
++    what = $sformatf("a clear of SHORT_PAGE raised %.1f ns after rst_reg_n fell and held through the reset, in which page %0d was pushed",
++        raise_ps / 1000.0, page);
++
++    waited = 0;
++    do begin
++      @(posedge clk_reg);
++      waited++;
++      if (waited > 17) begin
++        fail($sformatf("no reg_ack within 16 cycles after F1 for %s", what));
++      end
++    end while (!reg_ack);
++    reg_req <= 1'b0;
++    reg_we <= 1'($urandom);
++    reg_addr <= 8'($urandom);
++    reg_wdata <= $urandom;
++    waited = 0;
++    do begin
++      @(posedge clk_reg);
++      waited++;
++      if (waited > REG_TIMEOUT) begin
++        fail("reg_ack stayed high after reg_req fell");
++      end
++    end while (reg_ack);
++
++    reg_read(ADDR_ERROR, value);
++    if (value !== 32'h0) begin
++      fail($sformatf("ERROR reads 0x%08x after %s, expected 0x00000000", value, what));
++    end
++    reg_read(ADDR_FIRST_ERROR, value);
++    if (value !== 32'(first_error_page)) begin
++      fail($sformatf("FIRST_ERROR reads %0d after %s, expected %0d", value, what, first_error_page));
++    end
++
++    // SHORT_PAGE set again
++    fill_page(0);
++    random_origins();
++    first_error_page = pages_sent;
++    send_page(KIND_SHORT, 120);
++    wait_input_taken(20000, "short page after a clear held through a register-port reset");
++  endtask
++
+   task automatic run_register_reset();
+     logic [31:0] value;
+     logic [31:0] written;
+@@ -1903,7 +2009,17 @@
+     int drop_ps;
+     int edges;
  
 +    // A flagged page first, so that FIRST_ERROR holds a number other than 0 through the resets
      configure_traffic(20, 80);
@@ -173,7 +244,7 @@
      for (int page = 0; page < 12; page++) begin
        send_random_page(-1);
      end
-@@ -1866,11 +1918,294 @@
+@@ -1940,8 +2056,17 @@
          fail($sformatf("a read held through a register-port reset gives 0x%08x, expected 0x%08x", held_result, written));
        end
      end
@@ -189,8 +260,27 @@
      wait_drained(150000, "traffic under register-port resets");
 +    reg_expect(ADDR_ERROR, 32'h1, "after register-port resets");
      check_idle_registers("after register-port resets");
-   endtask
  
+     // Writes raised just after rst_reg_n falls and dropped before it rises, on an idle block
+@@ -1971,6 +2096,293 @@
+     send_random_page(-1);
+     wait_drained(40000, "page after writes in register-port resets");
+     check_idle_registers("after writes in register-port resets");
++
++    // Clears of SHORT_PAGE held through register-port resets
++    for (int trial = 0; trial < 4; trial++) begin
++      if (trial < 2) begin
++        raise_ps = trial[0] ? 2300 : 300;
++      end else begin
++        raise_ps = $urandom_range(2300, 300);
++      end
++      clear_held_through_port_reset(raise_ps);
++    end
++    wait_drained(40000, "pages after clears held through register-port resets");
++    reg_expect(ADDR_ERROR, 32'h1, "after clears held through register-port resets");
++    check_idle_registers("after clears held through register-port resets");
++  endtask
++
 +  // FIRST_ERROR during traffic. It reads 0 until the first flagged page is pushed and that
 +  // page's number from then on, because ERROR is not cleared in between.
 +  task automatic check_first_error_in_flight();
@@ -463,12 +553,10 @@
 +
 +    wait_drained(60000, "timed pages");
 +    check_idle_registers("after the timed accesses");
-+  endtask
-+
+   endtask
+ 
    task automatic run_registers();
-     logic [31:0] value;
-     logic [7:0] address;
-@@ -1910,11 +2245,15 @@
+@@ -2012,11 +2424,15 @@
  
      // Counters and STATUS while pages flow, with errors among them
      configure_traffic(25, 75);
@@ -484,7 +572,7 @@
          send_page(KIND_SHORT, 200);
        end else if (page == 6) begin
          send_random_page(4);
-@@ -1929,10 +2268,14 @@
+@@ -2031,10 +2447,14 @@
      end
      while (expected_data.size() != 0) begin
        check_counters_in_flight();
@@ -499,7 +587,7 @@
  
      // Input paused in mid-page and output held, so STATUS is steady
      configure_traffic(0, 100);
-@@ -1956,6 +2299,8 @@
+@@ -2058,6 +2478,8 @@
      ready_mode = READY_RANDOM;
      wait_drained(40000, "paused page");
      check_idle_registers("after the paused page");
@@ -508,7 +596,7 @@
    endtask
  
    // Main sequence
-@@ -1985,6 +2330,7 @@
+@@ -2087,6 +2509,7 @@
      page_serial = 0;
      pages_sent = 0;
      flagged_sent = 0;
@@ -516,7 +604,7 @@
      in_gap_percent = 0;
      input_stop_after = -1;
      ready_mode = READY_LOW;
-@@ -1997,6 +2343,9 @@
+@@ -2099,6 +2522,9 @@
      pulse_pending = 1'b0;
      core_resets = 0;
      header_waiting_at_release = 1'b0;

@@ -1823,11 +1823,85 @@ module ibwt_tb;
     end
   endtask
 
+  // No acknowledge for a request raised in a register-port reset
+  bit reset_request_watch = 1'b0;
+
+  always @(posedge clk_reg) begin
+    if (reset_request_watch && !host_busy && reg_ack) begin
+      fail("reg_ack rose for a request raised while rst_reg_n was low");
+    end
+  end
+
+  // These accesses drive the pins directly between clk_reg edges, because they test the order
+  // of rst_reg_n and reg_req within one cycle.
+  task automatic drive_request(input bit request, input bit write, input logic [7:0] address, input logic [31:0] data);
+    reg_req = request;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req_pin = request;
+    reg_we_pin = write;
+    reg_addr_pin = address;
+    reg_wdata_pin = data;
+  endtask
+
+  // rst_reg_n falls between two clk_reg edges and a write follows raise_ps later, still ahead
+  // of the next edge (F0). Returns at F0.
+  task automatic write_in_port_reset(input logic [7:0] address, input logic [31:0] data, input int raise_ps);
+    @(posedge clk_reg);
+    while (reg_ack) @(posedge clk_reg);
+    #($urandom_range(9800 - raise_ps, 200) / 1000.0);
+    rst_reg_n = 1'b0;
+    #(raise_ps / 1000.0);
+    drive_request(1'b1, 1'b1, address, data);
+    reset_request_watch = 1'b1;
+    @(posedge clk_reg);
+  endtask
+
+  // Release between two clk_reg edges, the given number of edges on
+  task automatic release_port_reset(input int edges);
+    repeat (edges) @(posedge clk_reg);
+    #($urandom_range(9000, 1000) / 1000.0);
+    rst_reg_n = 1'b1;
+  endtask
+
+  // A write raised after rst_reg_n falls and dropped before it rises is ignored, so CTRL keeps
+  // 0xF1 and ERROR keeps 0x1.
+  task automatic write_dropped_in_port_reset(input bit to_error, input int raise_ps, input int drop_ps, input int edges);
+    logic [31:0] value;
+    string access;
+    string what;
+    if (to_error) begin
+      access = "0x7 to ERROR";
+    end else begin
+      access = "0x0 to CTRL";
+    end
+    what = $sformatf("a write of %s raised %.1f ns after rst_reg_n fell, dropped %.1f ns after F0, with rst_reg_n rising %0d edges later",
+        access, raise_ps / 1000.0, drop_ps / 1000.0, edges);
+    write_in_port_reset(to_error ? ADDR_ERROR : ADDR_CTRL, to_error ? 32'h7 : 32'h0, raise_ps);
+    #(drop_ps / 1000.0);
+    drive_request(1'b0, 1'($urandom), 8'($urandom), $urandom);
+    release_port_reset(edges);
+    host_after_port_reset = 1'b1;
+    reg_read(ADDR_CTRL, value);
+    if (value !== CTRL_RESET) begin
+      fail($sformatf("CTRL reads 0x%08x after %s, expected 0x%08x", value, what, CTRL_RESET));
+    end
+    reg_read(ADDR_ERROR, value);
+    if (value !== 32'h1) begin
+      fail($sformatf("ERROR reads 0x%08x after %s, expected 0x00000001", value, what));
+    end
+    reset_request_watch = 1'b0;
+  endtask
+
   task automatic run_register_reset();
     logic [31:0] value;
     logic [31:0] written;
     logic [31:0] ctrl_old;
     int idle_reg_cycles;
+    int raise_ps;
+    int drop_ps;
+    int edges;
 
     configure_traffic(20, 80);
     for (int page = 0; page < 12; page++) begin
@@ -1869,6 +1943,34 @@ module ibwt_tb;
     reg_write(ADDR_CTRL, CTRL_RESET);
     wait_drained(150000, "traffic under register-port resets");
     check_idle_registers("after register-port resets");
+
+    // Writes raised just after rst_reg_n falls and dropped before it rises, on an idle block
+    // with SHORT_PAGE set. The corners of the timing come first, then random points.
+    fill_page(0);
+    random_origins();
+    send_page(KIND_SHORT, 90);
+    wait_drained(40000, "short page before writes in register-port resets");
+    reg_expect(ADDR_CTRL, CTRL_RESET, "before writes in register-port resets");
+    reg_expect(ADDR_ERROR, 32'h1, "before writes in register-port resets");
+    for (int trial = 0; trial < 24; trial++) begin
+      if (trial < 16) begin
+        raise_ps = trial[1] ? 2300 : 300;
+        drop_ps = trial[2] ? 35000 : 5000;
+        edges = trial[3] ? 5 : 2;
+      end else begin
+        raise_ps = $urandom_range(2300, 300);
+        drop_ps = $urandom_range(35000, 5000);
+        // off the clk_reg edges
+        if (drop_ps % 10000 < 300 || drop_ps % 10000 > 9700) begin
+          drop_ps += 600;
+        end
+        edges = $urandom_range(5, 2);
+      end
+      write_dropped_in_port_reset(trial[0], raise_ps, drop_ps, edges);
+    end
+    send_random_page(-1);
+    wait_drained(40000, "page after writes in register-port resets");
+    check_idle_registers("after writes in register-port resets");
   endtask
 
   task automatic run_registers();
