@@ -67,8 +67,11 @@ results are recorded in ``runs/``.
        core reset can clear the acknowledge and read data while the ``clk_reg``
        side captures them, or leave a request unanswered.
      - serious
-     - ``reg_req`` is registered in a flop held low by the register port
-       reset, and that flop is synchronized. The core clears its acknowledge in
+     - ``reg_req`` passes three flops held low by the register port reset,
+       and only the last is synchronized. The reset needs two ``clk_reg``
+       cycles to leave its synchronizer, so a request first seen at the edge
+       where ``rst_reg_n`` is first seen low is cleared before it reaches the
+       core. The core clears its acknowledge in
        reset only once the synchronized request is low. The read-data register
        has no reset and loads only on an access. A request seen during a core
        reset is served after it.

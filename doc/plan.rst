@@ -308,10 +308,14 @@ Register port (``u_regs``, ``u_reg_if``)
 
 The registers (enables, error status, page counters) live in the ``clk_core``
 domain in ``u_regs``. The ``clk_reg`` side, ``u_reg_if``, holds only the handshake
-flops, the synchronizers and the read-data capture. It registers ``reg_req`` in a
-flop that its own reset holds low, and only that flop's output is synchronized
-into ``clk_core``. Address, direction and write data go to the core from the
-pins, which the host holds stable while the request is high. In the core, the
+flops, the synchronizers and the read-data capture. A request passes three
+flops in ``clk_reg``, each held low by the register port reset, and only the
+last one's output is synchronized into ``clk_core``. The reset arrives through
+its own two-flop synchronizer, so it first clears these flops two edges after
+the first ``clk_reg`` edge at which ``rst_reg_n`` is low. A request first seen at
+that edge has then reached only the second flop, and never reaches the core.
+Address, direction and write data are captured from the pins with the first
+request flop and held while it is set. In the core, the
 acknowledge flop is cleared by the core reset only once the synchronized
 request is low. The read-data holding register has no
 reset and loads only when an access is performed, so an acknowledged read stays
