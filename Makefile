@@ -12,11 +12,13 @@ include eco/eco_1000.mk
 include eco/eco1.mk
 include eco/spare.mk
 include eco/eco2.mk
+include eco/request_stage.mk
 include flow/rect.mk
 include flow/handoff.mk
 include tools/flow.mk
 include tools/eco1.mk
 include tools/eco2.mk
+include tools/request_stage.mk
 include tools/rect.mk
 include tools/four_state.mk
 include tools/scan_shift.mk
@@ -106,7 +108,7 @@ SIGNOFF_CHECK_STEPS := check-power-sources-top spef-lane spef-top spef-lane-850 
   spef-lane-1000 spef-top-1000 flat-timing flat-timing-850 flat-timing-1000 check-eco equiv-eco equiv-eco-1000 \
   check-designs-850 check-designs-1000 analyse-1000 flat-classes-1000 scan-shift check-floorplan four-state \
   macro-watch spef-top-850-eco1 spef-top-1000-eco1 flat-timing-850-eco1 flat-timing-1000-eco1 equiv-eco1 \
-  scan-shift-eco1 check-designs-eco1 check-eco1
+  scan-shift-eco1 check-designs-eco1 check-eco1 equiv-request-stage equiv-request-stage-unchanged
 SIGNOFF_STREAM_LOG := $(SIGNOFF_DIR)/revision_850.log
 # A top's sign-off peaks near 20 GB. With three at once a clean run lost the
 # 1 GHz one to the kernel's out-of-memory killer. Two at once would leave too

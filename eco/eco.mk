@@ -76,7 +76,7 @@ check-eco-top: $(TOP850_DIR)/db/7_route.odb
 .PHONY: signoff-lane-850 signoff-top-850
 signoff-lane-850: $(LANE850_DIR)/final.gds
 	signoff run signoff/ibwt_lane-850.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ibwt_lane-850.full
-signoff-top-850: $(TOP850_DIR)/final.gds $(TOP850_DIR)/db/final.def $(LANE850_VIEWS)
+signoff-top-850: $(TOP850_DIR)/final.gds $(TOP850_DIR)/db/final.def $(LANE850_VIEWS) $(REQUEST_STAGE_NETLIST)
 	@mkdir -p $(SIGNOFF_DIR)
 	flock $(TOP_SIGNOFF_LOCK) signoff run signoff/ibwt_top-850.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ibwt_top-850.full
 

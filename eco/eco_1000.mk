@@ -143,7 +143,7 @@ check-designs-1000:
 .PHONY: signoff-lane-1000 signoff-top-1000
 signoff-lane-1000: $(LANE1000_DIR)/final.gds
 	signoff run signoff/ibwt_lane-1000.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ibwt_lane-1000.full
-signoff-top-1000: $(TOP1000_DIR)/final.gds $(TOP1000_DIR)/db/final.def $(LANE1000_VIEWS)
+signoff-top-1000: $(TOP1000_DIR)/final.gds $(TOP1000_DIR)/db/final.def $(LANE1000_VIEWS) $(REQUEST_STAGE_NETLIST)
 	@mkdir -p $(SIGNOFF_DIR)
 	flock $(TOP_SIGNOFF_LOCK) signoff run signoff/ibwt_top-1000.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ibwt_top-1000.full
 

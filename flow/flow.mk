@@ -158,10 +158,26 @@ picture-lane: $(LANE_DIR)/ibwt_lane_place.png $(LANE_DIR)/ibwt_lane_route.png
 # Top synthesis
 # The lane stays a black box here. Its timing comes from the lane's own view once
 # the lane has been placed.
+# The L top was laid out from the register port as it stood before its third
+# request flop, which an ECO on the routed top adds (eco/request_stage.mk). Its
+# synthesis reads that file, made by taking the ECO's patch back out of a copy
+# of the RTL. Every other step reads the RTL itself.
+TOP_FROZEN_REG_IF := build/frozen/rtl/top/ibwt_reg_if.v
+TOP_LAYOUT_RTL := $(patsubst rtl/top/ibwt_reg_if.v,$(TOP_FROZEN_REG_IF),$(TOP_RTL))
+$(TOP_FROZEN_REG_IF): rtl/top/ibwt_reg_if.v eco/request_stage_rtl.patch
+	@rm -rf $(@D)/.patch && mkdir -p $(@D)/.patch/rtl/top
+	cp rtl/top/ibwt_reg_if.v $(@D)/.patch/rtl/top/
+	patch --batch --reverse --no-backup-if-mismatch -p1 -d $(@D)/.patch < eco/request_stage_rtl.patch
+	mv $(@D)/.patch/rtl/top/ibwt_reg_if.v $@
+	@rm -rf $(@D)/.patch
+
 TOP_NETLIST := $(TOP_DIR)/synth/ibwt_top.v
-$(eval $(call content_stamp,$(TOP_DIR)/stamps/synth.sum,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(KIT_SETTINGS)))
+# The RTL's own synthesis, which the sign-off and equivalence of the L top read
+REQUEST_STAGE_DIR := build/request_stage
+REQUEST_STAGE_NETLIST := $(REQUEST_STAGE_DIR)/synth/ibwt_top.v
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/synth.sum,$(TOP_LAYOUT_RTL) $(TOP_SDC) tools/synth.tcl,$(KIT_SETTINGS)))
 $(TOP_NETLIST): $(TOP_DIR)/stamps/synth.sum
-	$(call synthesize,ibwt_top,$(TOP_RTL),$(TOP_SDC),$(TOP_DIR)/synth,ibwt_lane,rst_core_n rst_reg_n)
+	$(call synthesize,ibwt_top,$(TOP_LAYOUT_RTL),$(TOP_SDC),$(TOP_DIR)/synth,ibwt_lane,rst_core_n rst_reg_n)
 
 # Top layout stages
 # The top places the lane from its abstract and slow timing view.
@@ -195,11 +211,13 @@ $(eval $(call content_stamp,$(TOP_DIR)/stamps/cts.sum,$(TOP_DIR)/db/4_place.odb 
 $(TOP_DIR)/db/5_cts.odb: $(TOP_DIR)/stamps/cts.sum
 	$(call layout,$(top_env),flow/top/cts.tcl,$(TOP_DIR)/logs/5_cts.log)
 
-# The route stage sources the router's own steps from a hook in tools/.
+# The route stage sources the router's own steps from a hook in tools/. Its
+# database goes to the register port's ECO, which writes 7_route and the final
+# views (eco/request_stage.mk).
 TOP_ROUTE_HOOK := tools/top_route.tcl
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/route.sum,$(TOP_DIR)/db/5_cts.odb $(TOP_SCRIPTS) flow/top/figures.tcl flow/top/route.tcl $(TOP_ROUTE_HOOK)))
-$(TOP_DIR)/db/7_route.odb $(TOP_DIR)/db/final.def &: $(TOP_DIR)/stamps/route.sum
-	$(call layout,$(top_env) FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK),flow/top/route.tcl,$(TOP_DIR)/logs/7_route.log)
+$(TOP_DIR)/db/6_route.odb: $(TOP_DIR)/stamps/route.sum
+	$(call layout,$(top_env) FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK) FLOW_ROUTE_STAGE=6_route,flow/top/route.tcl,$(TOP_DIR)/logs/6_route.log)
 
 # Top GDS
 # The lanes come from the lane's own GDS and the output buffers stay empty cells.
@@ -230,7 +248,7 @@ $(TOP_DIR)/views/ibwt_top_fast.lib: $(TOP_DIR)/db/7_route.odb flow/top/views.tcl
 
 # Whole sign-off of the top
 .PHONY: signoff-top
-signoff-top: $(TOP_GDS) $(TOP_DIR)/db/final.def
+signoff-top: $(TOP_GDS) $(TOP_DIR)/db/final.def $(REQUEST_STAGE_NETLIST)
 	flock $(TOP_SIGNOFF_LOCK) signoff run signoff/ibwt_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ibwt_top.full
 
 .PHONY: synth-top floorplan-top pdn-top scan-top place-top cts-top route-top gds-top picture-top views-top

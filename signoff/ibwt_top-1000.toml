@@ -3,7 +3,7 @@ name = "ibwt_top-1000"
 design = "designs/ibwt_top_1000.json"
 
 [files]
-synth = "build/top/synth/ibwt_top.v"
+synth = "build/request_stage/synth/ibwt_top.v"
 def = "build/top1000/db/final.def"
 gds = "build/top1000/final.gds"
 

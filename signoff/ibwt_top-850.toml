@@ -3,7 +3,7 @@ name = "ibwt_top-850"
 design = "designs/ibwt_top_850.json"
 
 [files]
-synth = "build/top/synth/ibwt_top.v"
+synth = "build/request_stage/synth/ibwt_top.v"
 def = "build/top850/db/final.def"
 gds = "build/top850/final.gds"
 

@@ -2,7 +2,7 @@ include = ["signoff/ibwt_top.limits.toml", "signoff/ibwt_top.power.toml"]
 design = "designs/ibwt_top.json"
 
 [files]
-synth = "build/top/synth/ibwt_top.v"
+synth = "build/request_stage/synth/ibwt_top.v"
 def = "build/top/db/final.def"
 gds = "build/top/final.gds"
 

@@ -101,11 +101,18 @@ check_supplies
 set wiring_faults [route_hook_wiring_faults]
 detailed_route -check_only -output_drc $report_dir/7_route.check.rpt
 set markers [count_markers $report_dir/7_route.check.rpt]
-save_stage 7_route
+# The L top saves its route as 6_route, ahead of the register port's ECO, which
+# writes 7_route and the final views.
+if {[info exists ::env(FLOW_ROUTE_STAGE)]} {
+    save_stage $::env(FLOW_ROUTE_STAGE)
+    write_verilog -remove_cells $physical_cells $db_dir/$::env(FLOW_ROUTE_STAGE).v
+} else {
+    save_stage 7_route
 
-# Final views
-write_def $db_dir/final.def
-write_verilog -remove_cells $physical_cells $db_dir/final.v
+    # Final views
+    write_def $db_dir/final.def
+    write_verilog -remove_cells $physical_cells $db_dir/final.v
+}
 
 # Timing on extracted wires
 extract_parasitics -ext_model_file $rules -for_timing
