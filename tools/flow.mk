@@ -30,19 +30,21 @@ equiv-lane: $(LANE_DIR)/db/4_place.odb tools/equiv.sh tools/equiv_lane.yaml
 	tools/equiv.sh ibwt_lane $(LANE_EQUIV_DIR) $(LANE_DIR)/db/4_place.v tools/equiv_lane.yaml \
 	  "$(LANE_RTL)" "$(SLOW_LIBS)" $(THREADS)
 
-# Equivalence of each ECO round's netlist with the frozen RTL
-# The hints come from the synthesis of the 820 MHz revision, which the rounds
-# start from. The top is compared with its lanes as black boxes.
+# Equivalence of each ECO round's netlist with the RTL
+# The lane's hints come from the synthesis of the 820 MHz lane, which the rounds
+# start from, and the top's from the synthesis of the RTL with the register
+# port's third request flop, which the routed top gained before its rounds. The
+# top is compared with its lanes as black boxes.
 .PHONY: equiv-eco equiv-eco-lane equiv-eco-top
 equiv-eco: equiv-eco-lane equiv-eco-top
 equiv-eco-lane: $(LANE850_DIR)/db/final.odb tools/equiv.sh tools/equiv_lane.yaml
 	tools/equiv.sh ibwt_lane $(LANE850_DIR)/equiv $(LANE850_DIR)/db/final.v tools/equiv_lane.yaml \
 	  "$(LANE_RTL)" "$(SLOW_LIBS)" $(THREADS) $(LANE_DIR)/synth/stages
-equiv-eco-top: $(TOP850_DIR)/db/7_route.odb tools/equiv.sh tools/equiv_top.yaml
+equiv-eco-top: $(TOP850_DIR)/db/7_route.odb $(REQUEST_STAGE_NETLIST) tools/equiv.sh tools/equiv_top.yaml
 	tools/equiv.sh ibwt_top $(TOP850_DIR)/equiv $(TOP850_DIR)/db/final.v tools/equiv_top.yaml \
-	  "$(TOP_RTL)" "$(SLOW_LIBS)" $(THREADS) $(TOP_DIR)/synth/stages ibwt_lane
+	  "$(TOP_RTL)" "$(SLOW_LIBS)" $(THREADS) $(REQUEST_STAGE_DIR)/synth/stages ibwt_lane
 
-# Equivalence of each 1 GHz round's netlist with the frozen RTL, with the SLVT
+# Equivalence of each 1 GHz round's netlist with the RTL, with the SLVT
 # cells' Liberty beside the others
 .PHONY: equiv-eco-1000 equiv-eco-1000-lane equiv-eco-1000-top
 equiv-eco-1000: equiv-eco-1000-lane equiv-eco-1000-top
@@ -50,7 +52,7 @@ equiv-eco-1000-lane: $(LANE1000_DIR)/db/final.odb tools/equiv.sh tools/equiv_lan
 	for round in $(LANE1000_ROUNDS); do \
 	  tools/equiv.sh ibwt_lane $(LANE1000_DIR)/equiv_$$round $(LANE1000_DIR)/db/$$round.v tools/equiv_lane.yaml \
 	    "$(LANE_RTL)" "$(ECO1000_SLOW_LIBS)" $(THREADS) $(LANE_DIR)/synth/stages || exit 1; done
-equiv-eco-1000-top: $(TOP1000_DIR)/db/7_route.odb tools/equiv.sh tools/equiv_top.yaml
+equiv-eco-1000-top: $(TOP1000_DIR)/db/7_route.odb $(REQUEST_STAGE_NETLIST) tools/equiv.sh tools/equiv_top.yaml
 	for round in $(TOP1000_ROUNDS); do \
 	  tools/equiv.sh ibwt_top $(TOP1000_DIR)/equiv_$$round $(TOP1000_DIR)/db/$$round.v tools/equiv_top.yaml \
-	    "$(TOP_RTL)" "$(ECO1000_SLOW_LIBS)" $(THREADS) $(TOP_DIR)/synth/stages ibwt_lane || exit 1; done
+	    "$(TOP_RTL)" "$(ECO1000_SLOW_LIBS)" $(THREADS) $(REQUEST_STAGE_DIR)/synth/stages ibwt_lane || exit 1; done
