@@ -761,6 +761,21 @@ reads the same SDC files with ``CLK_CORE_PERIOD`` set to 1176, and in the
 functional mode ``constraints/clk_core_850.sdc`` after them, which keeps the
 setup uncertainty at 36.6 ps (section "Timing budgets").
 
+Register port ECO
+=================
+
+Every L revision carries the register port's third request flop by a
+functional ECO on the routed 820 MHz top (``eco/request_stage.tcl``). The top's
+layout is built from the register port with two request flops, and the ECO
+adds ``request_middle`` (an SDFHx1 beside ``request``, on the same ``clk_reg``
+leaf and scan enable, and stitched just ahead of it in its chain) and one NOR2
+that forms ``request``'s next state from the synchronized port reset. No other
+cell is moved or resized. The 850 MHz and 1 GHz rounds, ECO 1, the spare cells
+and ECO 2 all start from this database, so each revision's top is proved equal
+to the RTL with the flop. The lanes have no register port and are unchanged.
+The rectangular derivative is synthesized from the RTL and carries the flop
+without an ECO.
+
 Spare cells
 ===========
 
