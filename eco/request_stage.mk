@@ -22,3 +22,12 @@ $(REQUEST_STAGE_NETLIST): $(REQUEST_STAGE_DIR)/stamps/synth.sum
 	$(call synthesize,ibwt_top,$(TOP_RTL),$(TOP_SDC),$(REQUEST_STAGE_DIR)/synth,ibwt_lane,rst_core_n rst_reg_n)
 .PHONY: synth-request-stage
 synth-request-stage: $(REQUEST_STAGE_NETLIST)
+
+# Picture of the register port with the two added cells and their new nets
+.PHONY: picture-request-stage
+picture-request-stage: $(TOP_DIR)/db/final.def scripts/eco_picture.py
+	printf '%s\n' eco_request_middle_n_net eco_request_next_net > $(TOP_DIR)/reports/request_stage.nets.txt
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(TOP_DIR)/db/final.def --changed $(TOP_DIR)/reports/request_stage.changed.txt \
+	  --nets $(TOP_DIR)/reports/request_stage.nets.txt \
+	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS) $(LANE_DIR)/views/ibwt_lane.lef) --mark 0.3 \
+	  --window 395 0 430 20 --out $(TOP_DIR)/ibwt_top_request_stage.png
