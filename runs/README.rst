@@ -73,6 +73,16 @@ SIGNOFF_FLAGS=--record`` on a clean clone of 3963219 with an empty HOME (129
 minutes, 04:48 to 06:58 on 2026-12-25, exit 0): every figure and verdict of R62
 to R64, no change to ``signoff.csv``, and every database with the SHA-256 of
 ``sha256_1cddd1a_spare.txt`` (``sha256_3963219_spare.txt``).
+R80 on carry the register port's third request flop (``request_stage.rst``).
+R80 is the register port ECO on the routed 820 MHz top, timed on extracted
+wires in the working tree of 6f9b9e6, and R81 the derivative's new flow from
+synthesis to GDS, both rebuilt byte for byte by the clean clone of 44c5ba9.
+R82 to R88 are sign-off runs on that clone with an empty HOME (2026-12-25,
+16:18 on): the four lanes in turn (R82 to R85), and the tops alone until 18:48
+and then two at a time (R86 to R90). The lanes repeat R65 to R70 and R62. The
+derivative's new run (R88) fails hold by 5.2 ps at the fast corner on two
+input paths. The spare, 1 GHz and 1 GHz ECO 1 tops with the flop have not yet
+been signed off, so their rows in ``signoff.csv`` are still R63, R70 and R72.
 
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================
 run    level  commit    stage reached   WNS     TNS       hold    overflow   DRC    cell area um2   record
@@ -156,4 +166,15 @@ R76    top    3963219   sign-off rect   +73.6   0         +9.7    n/a        0  
 R77    lane   3963219   sign-off spare  +125.4  0         +14.7   n/a        0      4,772           ``rect.rst``
 R78    top    3963219   sign-off spare  +72.7   0         +7.6    n/a        0      1,871           ``rect.rst``
 R79    top    3963219   sign-off E2     +73.1   0         +7.6    n/a        0      1,871           ``rect.rst``
+R80    top    6f9b9e6   register ECO    +88.5   0         +7.6    n/a        0      1,813           ``request_stage.rst``
+R81    top    44c5ba9   GDS rect        +129.0  0         +8.2    0          0      1,825           ``request_stage.rst``
+R82    lane   44c5ba9   sign-off        +168.9  0         +15.0   n/a        0      4,682           ``request_stage.rst``
+R83    lane   44c5ba9   sign-off 850    +125.4  0         +15.0   n/a        0      4,682           ``request_stage.rst``
+R84    lane   44c5ba9   sign-off spare  +125.4  0         +14.7   n/a        0      4,772           ``request_stage.rst``
+R85    lane   44c5ba9   sign-off 1000   +27.5   0         +15.2   n/a        0      4,682           ``request_stage.rst``
+R86    top    44c5ba9   sign-off        +113.2  0         +7.6    n/a        0      1,813           ``request_stage.rst``
+R87    top    44c5ba9   sign-off 850    +71.4   0         +7.6    n/a        0      1,813           ``request_stage.rst``
+R88    top    44c5ba9   sign-off rect   +136.3  0         -5.2    n/a        0      1,825           ``request_stage.rst``
+R89    top    44c5ba9   sign-off E2     +71.8   0         +7.6    n/a        0      1,872           ``request_stage.rst``
+R90    top    44c5ba9   sign-off E1     +73.3   0         +7.6    n/a        0      1,840           ``request_stage.rst``
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================

@@ -15,7 +15,10 @@ revision), and a metal-only ECO 2 wired some of them into that top to add
 STOP_ON_ERROR (the 850 MHz ECO 2 revision). The same function was then
 built anew at 850 MHz in a rectangular site of 505.926 x 395.280 um for a chip
 floorplan that moves the host DMA block east of the engine (the rectangular
-derivative, with the spare lane as a hard macro). It is not signed off: every
+derivative, with the spare lane as a hard macro). Every L revision's top
+carries the register port's third request flop, added by a functional ECO on
+the routed 820 MHz top from which all of them are built, and the derivative
+is built from the RTL that has it. The block is not signed off: every
 revision ends SIGNOFF OPEN at every level, on the items under Status.
 
 ![Routed top](doc/images/ibwt_top_route.png)
@@ -37,6 +40,49 @@ the register block,
 (`make picture-eco1`).*
 
 ## Targets and results
+
+### Revisions with the register port ECO
+
+The L tops as they now stand carry the register port's third request flop
+(a functional ECO on the routed 820 MHz top, two cells, no start cell moved
+or resized; [runs/request_stage.rst](runs/request_stage.rst)), and the
+rectangular derivative was built again from the RTL that has it. A clean
+clone of 44c5ba9 with an empty HOME rebuilt every level of all eight
+revisions ([runs/sha256_44c5ba9.txt](runs/sha256_44c5ba9.txt); the four lanes
+equal release 1.3's) and ran the sign-offs and the project's own checks below
+(R82 to R90). Each top but the spare one is proved equal to its RTL with the flop
+by the project's own job, and by the sign-off's equiv check where that ran.
+The spare top has no job of its own (its islands are unconnected), so its
+equivalence waits on its sign-off.
+
+| top | equivalence with its RTL (own job) | flat timing, func setup (slow) / hold (fast), both modes and corners | scan shift | sign-off | setup / hold (ps) | run |
+|---|---|---|---|---|---|---|
+| 820 MHz | EQUIVALENT (`make equiv-request-stage`; the route before the ECO NOT-EQUIVALENT) | +95.9 / +7.4 | every chain shifted | R86: OPEN (levels) | +113.2 / +7.6 | 44c5ba9 |
+| 850 MHz | EQUIVALENT (`make equiv-eco`) | +68.6 / +7.4 | every chain shifted | R87: OPEN (frozen tool item, levels) | +71.4 / +7.6 | 44c5ba9 |
+| 1 GHz | EQUIVALENT, both rounds (`make equiv-eco-1000`) | +19.1 / +7.4 | every chain shifted | not yet run on 44c5ba9 | | |
+| 850 MHz ECO 1 | EQUIVALENT (`make equiv-eco1`) | +70.8 / +7.4 | every chain shifted | R90: OPEN (levels) | +73.3 / +7.6 | 44c5ba9 |
+| 1 GHz ECO 1 | EQUIVALENT (`make equiv-eco1`) | +19.1 / +7.4 | every chain shifted | not yet run on 44c5ba9 | | |
+| 850 MHz spare | judged by the sign-off's equiv only | +70.8 / +7.4 | every chain shifted | not yet run on 44c5ba9 | | |
+| 850 MHz ECO 2 | EQUIVALENT (`make equiv-eco2`) | +70.9 / +7.4 | every chain shifted | R89: OPEN (levels) | +71.8 / +7.6 | 44c5ba9 |
+| rectangular derivative | EQUIVALENT (`make equiv-rect`) | +119.5 / +8.1 | every chain shifted | R88: FAIL (slack: hold), OPEN (levels) | +136.3 / -5.2 | 44c5ba9 |
+
+The four lanes are unchanged, and their sign-offs on the clone (R82 to R85)
+repeat release 1.3's figures and verdicts; only the lanes' power moved, by at
+most 0.02 mW, with the bench's new trials. The sign-offs of the 820 MHz and
+850 MHz tops repeat release 1.3's figures but for hold (+7.6 ps, 0.05 ps
+less), the cell area (+0.45 um2 for the two cells) and the mutant score (29 of
+30, one more caught by the new trials). The ECO 2 top's setup is +71.8 ps
+(+73.1 ps in R64), its cell count 15,055 (15,053), and its frozen check passes
+against the spare top as before; the 850 MHz ECO 1 top's setup is +73.3 ps
+(+73.5 ps in R71). The derivative's new run misses hold
+at the fast corner by 5.2 ps on two input paths, `in_tdata[3]` and
+`in_tdata[35]` into `u_dist.beat_data` (Status).
+
+The tables below give the figures of release 1.3, whose L tops lack the third
+request flop, and of the derivative's first run on 3963219. At the L tops the
+ECO adds two cells and changes no other figure beyond those above.
+
+### Release 1.3 and the derivative's first run
 
 Three revisions are delivered: the base at 820 MHz, and the same routed
 databases raised to 850 MHz and to 1 GHz by scripted timing ECOs (`eco/`).
@@ -181,8 +227,28 @@ the strip, with the 336 spare cells in red, are in
 
 ## Status
 
-No level of any revision is signed off. Every check of the twelve sign-off
-runs passed except these, each listed in [signoff/pending](signoff/pending):
+No level of any revision is signed off. Every revision carries the register
+port's third request flop, which makes the port ignore a request raised while
+`rst_reg_n` is low ([runs/request_stage.rst](runs/request_stage.rst)). On a
+clean clone of 44c5ba9 the four lanes and the 820 MHz, 850 MHz, 850 MHz ECO 1,
+850 MHz ECO 2 and derivative tops were signed off again; the sign-offs of the
+850 MHz spare, 1 GHz and 1 GHz ECO 1 tops with the flop have
+still to run, while their equivalence with the RTL, flat timing and scan
+shift passed on the same clone.
+
+The rectangular derivative's new run fails the sign-off's hold check at the
+fast corner: -5.2 ps on `in_tdata[3]` and 2 endpoints in all, from the input
+ports into `u_dist.beat_data`, whose clock leaf comes through the distributor's
+clock gate 67 ps after the arrival that the port budget refers to. The flow's
+route stage repairs hold with both corners in one session, where it read
++8.2 ps. The routed database timed with only the fast corner loaded reads
+-0.8 ps on that endpoint, so the stage's figure is about 9 ps optimistic
+there, and the sign-off reads it another 4 ps worse. A hold repair in a session with the fast corner alone, on the routed
+derivative, has still to be written and run. The L tops, whose route passed
+the same check at +7.6 ps, are not affected.
+
+Every other check of the sign-off runs passed except these, each listed in
+[signoff/pending](signoff/pending):
 
 - The lane's mutant score is 83.3% (25 of 30) against the sign-off's bar of
   26 of 30 over all modules (control logic: 19 of 20 caught, bar 14 of 20), in
@@ -205,24 +271,27 @@ runs passed except these, each listed in [signoff/pending](signoff/pending):
   database unchanged. This is a tool item: the project's own ECO limits check
   (`make check-eco`) stands in, and shows 0 changed instances with macros,
   pins, outline, grid and clock tree unchanged. Tried again with signoff
-  1.6d (last in the release 1.2 part of the whole run of 1cddd1a, R65 to R72,
-  2026-12-24 and 25), the check stops the same way, and the lane's mutant
-  check gave the same five survivors at all four lane revisions. At 1 GHz, where the rounds changed
+  1.6d (in the release 1.2 part of the whole run of 1cddd1a, R65 to R72,
+  2026-12-24 and 25, and last on the clean clone of 44c5ba9, R83 and R87,
+  2026-12-25), the check stops the same way, and the lane's mutant check gave
+  the same five survivors at all four lane revisions (R82 to R85). At 1 GHz, where the rounds changed
   cells, the check passes at both levels.
 
 Open at each level: 820 MHz lane (mutants), 820 MHz top (levels); 850 MHz lane
 (mutants, frozen), 850 MHz top (frozen, levels); 1 GHz lane (mutants), 1 GHz
 top (levels); 850 MHz ECO 1 top and 1 GHz ECO 1 top (levels); 850 MHz spare
 lane (mutants), 850 MHz spare top, 850 MHz ECO 2 top and the rectangular
-derivative (levels). Timing, IR drop, DRC, LVS and every other check pass at
-all twelve.
+derivative (levels), and the derivative's new run also on hold (above).
+Otherwise timing, IR drop, DRC, LVS and every other check pass at all twelve,
+in release 1.3's runs and in those of 44c5ba9 so far.
 
 The spare-cell revision's lane ends OPEN on the lane's mutant item, and the
 spare and ECO 2 tops on their levels checks, which wait on that lane (all in
 [signoff/pending](signoff/pending)). Every other check of R62 to R64 passed.
 
-The rectangular derivative (R76) ends OPEN on its levels check only, which
-waits on the spare lane (R75); every other check passed. Its part of `make
+The rectangular derivative's first run (R76) ends OPEN on its levels check
+only, which waits on the spare lane (R75); every other check passed. Its new
+run with the flop (R88) also fails hold, as above. Its part of `make
 signoff` (`make signoff-rect`, R75 and R76 on a clean clone of 3963219, empty
 HOME) took 66 minutes (builds 5, the spare lane's sign-off 15, the derivative's
 46), with a peak of 21.7 GB of the machine's memory in use (sampled every
@@ -316,12 +385,14 @@ exit 0, most of it the five top sign-offs of 49 to 57 minutes each in turn.
 Each release is named by the commit whose files gave its figures. The
 repository carries no tags.
 
-Release 1.4, which adds the rectangular derivative, is not named yet. Its
-candidate is 3963219: the derivative's part and the spare-cell part of `make
-signoff` ran on clean clones of it (R75, R76 and R77 to R79), and the release
-1.3 databases rebuild from it to their SHA-256; the release 1.2 part (about
-330 minutes) has still to run on a clean clone of it, for the verdicts of the
-five revisions of release 1.2 on that commit.
+Release 1.4, which adds the rectangular derivative and the register port's
+third request flop in every revision, is not named yet. Its files are those
+of 44c5ba9 so far, whose clean clone built every level (runs/sha256_44c5ba9.txt)
+and ran the sign-offs listed under "Revisions with the register port ECO".
+The derivative's hold repair and the sign-offs of the other tops have still
+to run. Commit 3963219, which added the derivative, and every earlier
+release lack the flop: their register port performs a write raised in the
+first `clk_reg` cycle of a port reset.
 
 Release 1.3 is commit 1cddd1a, whose files gave every figure of the
 spare-cell and ECO 2 tables above in R62 to R64 and every figure of release
@@ -402,6 +473,7 @@ and equivalence, plus OpenROAD, Verilator, Python 3 and GNU make. Only a
 | `make check-eco-1000`, `make equiv-eco-1000` | the limits of each 1 GHz round and of the revision, and each round's equivalence with the RTL (`make check-eco` covers both revisions) |
 | `make signoff-lane-1000`, `make signoff-top-1000` | the sign-off of the 1 GHz revision |
 | `make flat-classes-1000`, `make excerpts-1000`, `make picture-lane-1000`, `make picture-top-1000` | flat timing by path class before and after each round, the worst paths before and after, and the layouts with the changed cells marked |
+| `make synth-request-stage`, `make equiv-request-stage`, `make equiv-request-stage-unchanged`, `make picture-request-stage` | the RTL's own synthesis, the L top's reference; equivalence of the routed top after the register port ECO (`eco/request_stage.tcl`, run by `make route-top`) with the RTL, and the seen difference of the route before it; a picture of the two added cells |
 | `make eco1-sources`, `make synth-eco1` | the patched copies of the RTL and bench under `build/eco1/src/`, and the synthesis of the patched top |
 | `make eco1-top-850`, `make eco1-top-1000` | the ECO 1 change on the routed 850 MHz and 1 GHz tops (`eco/first_error.tcl`) |
 | `make check-eco1`, `make equiv-eco1`, `make scan-shift-eco1`, `make flat-timing-850-eco1`, `make flat-timing-1000-eco1` | the change's limits against each routed top, equivalence with the patched RTL (and the unchanged top's seen difference), scan shift and flat timing of both ECO 1 tops |
