@@ -50,8 +50,21 @@ $(RECT_DIR)/db/5_cts.odb: $(RECT_DIR)/stamps/cts.sum
 
 $(eval $(call content_stamp,$(RECT_DIR)/stamps/route.sum,$(RECT_DIR)/db/5_cts.odb $(TOP_SCRIPTS) flow/top/figures.tcl \
   flow/top/route.tcl $(TOP_ROUTE_HOOK),$(ECO_PERIOD)))
-$(RECT_DIR)/db/7_route.odb $(RECT_DIR)/db/final.def &: $(RECT_DIR)/stamps/route.sum
-	$(call layout,$(rect_env) FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK),flow/top/route.tcl,$(RECT_DIR)/logs/7_route.log)
+$(RECT_DIR)/db/6_route.odb: $(RECT_DIR)/stamps/route.sum
+	$(call layout,$(rect_env) FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK) FLOW_ROUTE_STAGE=6_route,flow/top/route.tcl,$(RECT_DIR)/logs/7_route.log)
+
+# Hold repair at the fast corner alone on the routed database (flow/rect/hold.tcl),
+# then the setup check at the slow corner alone. 7_hold becomes 7_route and the
+# final DEF and netlist.
+$(eval $(call content_stamp,$(RECT_DIR)/stamps/hold.sum,$(RECT_DIR)/db/6_route.odb $(RECT_LANE_VIEWS) \
+  $(RECT_LANE_DIR)/views/ibwt_lane_fast.lib $(RECT_SCRIPTS) flow/top/figures.tcl flow/rect/hold.tcl $(TOP_ROUTE_HOOK) \
+  constraints/ibwt_top.shift.sdc,$(ECO_PERIOD)))
+$(RECT_DIR)/db/7_route.odb $(RECT_DIR)/db/final.def &: $(RECT_DIR)/stamps/hold.sum
+	$(call layout,$(rect_env) FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK) FLOW_CORNER=fast,flow/rect/hold.tcl,$(RECT_DIR)/logs/8_hold_fast.log)
+	$(call layout,$(rect_env) FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK) FLOW_CORNER=slow,flow/rect/hold.tcl,$(RECT_DIR)/logs/8_hold_slow.log)
+	cp $(RECT_DIR)/db/7_hold.def $(RECT_DIR)/db/final.def
+	cp $(RECT_DIR)/db/7_hold.v $(RECT_DIR)/db/final.v
+	cp $(RECT_DIR)/db/7_hold.odb $(RECT_DIR)/db/7_route.odb
 
 # GDS, with the spare lane's own GDS in each lane
 $(RECT_DIR)/final.gds: $(RECT_DIR)/db/final.def $(RECT_LANE_DIR)/final.gds $(RECT_LANE_DIR)/views/ibwt_lane.lef flow/top/merge_gds.py
@@ -68,14 +81,15 @@ $(RECT_DIR)/views/ibwt_top_typical.lib: $(RECT_DIR)/db/7_route.odb flow/top/view
 $(RECT_DIR)/views/ibwt_top_fast.lib: $(RECT_DIR)/db/7_route.odb flow/top/views.tcl
 	$(call layout,$(rect_env) FLOW_CORNER=fast,flow/top/views.tcl,$(RECT_DIR)/logs/9_views_fast.log)
 
-.PHONY: synth-rect floorplan-rect pdn-rect scan-rect place-rect cts-rect route-rect gds-rect views-rect spef-rect
+.PHONY: synth-rect floorplan-rect pdn-rect scan-rect place-rect cts-rect route-rect hold-rect gds-rect views-rect spef-rect
 synth-rect: $(RECT_NETLIST)
 floorplan-rect: $(RECT_DIR)/db/1_floorplan.odb
 pdn-rect: $(RECT_DIR)/db/2_pdn.odb
 scan-rect: $(RECT_DIR)/db/3_scan.odb
 place-rect: $(RECT_DIR)/db/4_place.odb
 cts-rect: $(RECT_DIR)/db/5_cts.odb
-route-rect: $(RECT_DIR)/db/7_route.odb
+route-rect: $(RECT_DIR)/db/6_route.odb
+hold-rect: $(RECT_DIR)/db/7_route.odb
 gds-rect: $(RECT_DIR)/final.gds
 views-rect: $(RECT_VIEWS)
 spef-rect: $(RECT_DIR)/db/7_route.odb

@@ -31,3 +31,15 @@ set spare_pitch 70.0
 set spare_control {u_regs u_dist u_order u_reorder}
 set spare_control_islands 2
 set spare_control_radius 6.0
+
+# Hold repair after routing
+# The route stage repairs hold with both corners in one session, and there it
+# read the input port paths into the distributor some 9 ps better than a
+# session with the fast corner alone. The hold stage (flow/rect/hold.tcl)
+# buffers every functional endpoint under this margin, with the fast corner
+# alone: the sign-off read the two worst of those paths 3.6 and 4.3 ps below
+# that session, so 12 ps leaves about as much as the L tops keep at sign-off.
+# The buffer is the one that the route stage's hold repair uses most.
+set rect_hold_margin 12.0
+set rect_hold_buffer BUFx2_ASAP7_75t_R
+set rect_hold_passes 4
