@@ -1011,3 +1011,20 @@ on ``scan_en`` and SI on a chain; only its D is tied low. The chain stitch of
 the placement step takes the spare flops in by location like any other flop,
 and may not end a chain segment on one, since spare flops hold the same value
 in the functional mode. A later metal change rewires D and the outputs only.
+
+Hold after routing
+------------------
+
+The route stage repairs hold with both corners loaded in one session. At the
+derivative's input ports, whose registers in the distributor are clocked
+through its clock gate some 67 ps after the mean arrival that the port budget
+refers to, that session read hold about 9 ps better than a session with the
+fast corner alone. A hold stage therefore follows the route
+(``flow/rect/hold.tcl``, ``make hold-rect``). With the fast views alone, it puts
+one BUFx2 in front of every functional endpoint under 12 ps, in passes, while
+every other cell stays where it stands and only the new buffers' nets are
+routed again. A session with the slow views alone then stops the stage if
+setup of either mode is below zero. The margin of 12 ps is the 7.6 ps that the
+L tops keep at sign-off plus the 4.3 ps by which the sign-off read the worst
+of those paths below a session with the fast corner alone. The L tops'
+flow has no such stage.

@@ -137,6 +137,13 @@ picture-rect: $(RECT_DIR)/db/final.def flow/top/picture.tcl scripts/eco_picture.
 	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS) $(RECT_LANE_DIR)/views/ibwt_lane.lef) --mark 2 \
 	  --window 300 60 506 340 --out $(RECT_DIR)/ibwt_top_rect_strip.png
 
+# Picture of the hold stage's buffers on the routed derivative
+.PHONY: picture-hold-rect
+picture-hold-rect: $(RECT_DIR)/db/final.def scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(RECT_DIR)/db/final.def --changed $(RECT_DIR)/reports/7_hold.added.txt \
+	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS) $(RECT_LANE_DIR)/views/ibwt_lane.lef) --mark 3 \
+	  --out $(RECT_DIR)/ibwt_top_rect_hold.png
+
 # Floorplan check: outline, aspect, channels, lane and buffer places, pin edges,
 # layers and chains with the spare flops on them. The second target moves
 # out_tvalid to the south edge of a copy of the placed DEF and needs the check
