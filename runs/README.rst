@@ -81,8 +81,13 @@ R82 to R88 are sign-off runs on that clone with an empty HOME (2026-12-25,
 16:18 on): the four lanes in turn (R82 to R85), and the tops alone until 18:48
 and then two at a time (R86 to R90). The lanes repeat R65 to R70 and R62. The
 derivative's new run (R88) fails hold by 5.2 ps at the fast corner on two
-input paths. The spare, 1 GHz and 1 GHz ECO 1 tops with the flop have not yet
-been signed off, so their rows in ``signoff.csv`` are still R63, R70 and R72.
+input paths. R91 is the derivative's hold stage on the routed database with
+the fast corner alone (65 buffers), in the working tree of 4edbeda, which a
+clean clone of 4edbeda rebuilt byte for byte; its 33 L files equal 44c5ba9's.
+R92, R95 and R96 (the spare, 1 GHz ECO 1 and 1 GHz tops) ran on the clone of
+44c5ba9, and R93, R94 and R97 (the spare lane, the derivative and the 850 MHz
+lane) on the clone of 4edbeda, all with an empty HOME. Their rows in
+``signoff.csv`` come from these runs' ``--record``.
 
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================
 run    level  commit    stage reached   WNS     TNS       hold    overflow   DRC    cell area um2   record
@@ -177,4 +182,11 @@ R87    top    44c5ba9   sign-off 850    +71.4   0         +7.6    n/a        0  
 R88    top    44c5ba9   sign-off rect   +136.3  0         -5.2    n/a        0      1,825           ``request_stage.rst``
 R89    top    44c5ba9   sign-off E2     +71.8   0         +7.6    n/a        0      1,872           ``request_stage.rst``
 R90    top    44c5ba9   sign-off E1     +73.3   0         +7.6    n/a        0      1,840           ``request_stage.rst``
+R91    top    4edbeda   hold rect       +102.3  0         +12.1   n/a        0      1,830           ``request_stage.rst``
+R92    top    44c5ba9   sign-off spare  +72.8   0         +7.6    n/a        0      1,872           ``request_stage.rst``
+R93    lane   4edbeda   sign-off spare  +125.4  0         +14.7   n/a        0      4,772           ``request_stage.rst``
+R94    top    4edbeda   sign-off rect   +105.6  0         +7.0    n/a        0      1,830           ``request_stage.rst``
+R95    top    44c5ba9   sign-off E1     +37.1   0         +7.6    n/a        0      1,840           ``request_stage.rst``
+R96    top    44c5ba9   sign-off 1000   +37.1   0         +7.6    n/a        0      1,813           ``request_stage.rst``
+R97    lane   4edbeda   sign-off 850    +125.4  0         +15.0   n/a        0      4,682           ``request_stage.rst``
 =====  =====  ========  ==============  ======  ========  ======  =========  =====  ==============  ==========================

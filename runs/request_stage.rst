@@ -247,17 +247,128 @@ database timed in a session with the fast corner alone reads -0.84 ps on
 ``u_dist.beat_data[3]`` and +2.77 ps on ``u_dist.beat_data[35]``, so the
 stage's figure is about 9 ps optimistic on these paths, and the sign-off reads
 them a further 4.3 and 3.6 ps worse. The first run (R76) had passed the same check
-at +9.7 ps with another placement. The mend, a hold repair of the routed
-derivative in a session with the fast corner alone and a margin for the
-4 ps between that session and the sign-off, has not been written or run.
+at +9.7 ps with another placement. The hold stage below (R91) mends it.
+
+Derivative's hold stage
+-----------------------
+
+The derivative's route stage now saves its database as ``6_route`` (its DEF is
+byte for byte the ``7_route.def`` of R81), and a hold stage follows
+(``flow/rect/hold.tcl``, ``make hold-rect``; the design specification's
+section "Hold after routing"). It reads the route with the fast views alone
+(the kit's fast cells, the macros and the spare lane's fast view), so no
+figure of the slow corner enters the session, and puts one BUFx2 in front of
+the pin of every functional-mode endpoint under 12 ps, in passes. The new
+buffers are legalized with every other cell LOCKED, only their nets are
+routed again, and the database is extracted again after each pass. A second
+session with the slow views alone stops the stage if setup of either mode is
+below zero. R91 is the stage in the working tree of 4edbeda::
+
+    before func_fast hold: worst -0.84 ps, total negative -0.84 ps, 64 endpoints under 12.0 ps
+    Hold pass 1: 64 buffers, worst functional hold at the fast corner 11.01 ps
+    Hold pass 2: 1 buffers, worst functional hold at the fast corner 12.06 ps
+    after func_fast hold: worst 12.06 ps, total negative 0.00 ps, 0 endpoints under 12.0 ps
+    Hold stage: 65 cells added, hold at the fast corner 12.06 ps
+    after func_slow setup: worst 102.27 ps, total negative 0.00 ps, 0 endpoints under 12.0 ps
+    after shift_slow setup: worst 495.87 ps, total negative 0.00 ps, 0 endpoints under 12.0 ps
+
+The 64 endpoints of pass 1 are 17 ``in_tdata`` and 13 ``out_tready`` paths,
+11 from the register port's inputs, 2 from ``scan_in``, 19 scan inputs
+between the distributor's registers, the spare flop ``spare_020_dff`` into
+the next flop's scan input, and one word input of ``u_out_buf_0``. No start
+cell moved or changed master, the router left no marker in either pass, and
+the wiring check found no fault. Setup fell from +129.0 ps (the route stage,
+both corners loaded) to +102.3 ps (slow corner alone), on ``in_tvalid`` into
+``u_dist.beat_data[3]``, whose path now carries two of the new buffers.
+
+``make picture-hold-rect`` marks the 65 buffers on the routed derivative
+(``doc/images/ibwt_top_850_rect_hold.png``): along the band at the input
+ports and the distributor, at the register port in the south, and at the
+streamer by the east edge.
+
+Second clean clone
+------------------
+
+A clean clone of 4edbeda with an empty HOME (2026-12-25, from 21:12) built
+every level of the eight revisions in 487 s. The 33 final files of the L
+revisions equal those of 44c5ba9, and the derivative's three are new and
+equal the working build's (``sha256_4edbeda.txt``). The derivative's own
+checks then all passed on that clone (21:20 to 21:23, ``make -k -j1``):
+``spef-rect``, ``equiv-rect`` (EQUIVALENT), ``flat-timing-850-rect``,
+``scan-shift-850-rect`` (every chain), ``four-state-rect``,
+``check-floorplan-rect``, ``check-floorplan-rect-bad`` (fails on
+``out_tvalid`` moved south, as it must), ``early-rect``,
+``check-power-sources-rect`` and ``check-rect-lane``.
+
+=========================================  ==================  ==================
+derivative, flat timing (ps)               44c5ba9             4edbeda
+=========================================  ==================  ==================
+func, slow: setup / hold                   +119.5 / +17.4      +101.6 / +37.4
+func, fast: setup / hold                   +358.6 / +8.1       +344.0 / +12.0
+shift, slow: setup / hold                  +494.9 / +17.4      +495.2 / +37.4
+shift, fast: setup / hold                  +799.6 / +8.1       +799.4 / +12.0
+=========================================  ==================  ==================
+
+The project's flat timing had read the two failing paths of R88 above
++9.5 ps (they were not among its ten worst hold endpoints), where the sign-off
+read -5.2 ps: its input delays refer to the mean arrival of ``clk_core`` over
+the flat netlist, lanes included, which is later than the sign-off's. Its
+figures at the input ports are therefore not a stand-in for the sign-off's.
+
+Sign-off, second part
+---------------------
+
+R92, R95 and R96 ran on the clone of 44c5ba9, whose 33 final files of the L
+revisions equal 4edbeda's, so they judge the same databases; R93, R94 and
+R97 ran on the clone of 4edbeda. Two tops ran at a time, started at least
+35 minutes apart; with a lane sign-off beside them the machine reached
+45.4 GB in use (sampled every 10 s, at 21:54), near its 47 GB.
+
+=====  =====================  =======  =======  ==========  =========  ========  ========  ======  ====================================
+run    configuration          clone    minutes  setup (ps)  hold (ps)  mutants   power mW  IR      verdict
+=====  =====================  =======  =======  ==========  =========  ========  ========  ======  ====================================
+R92    top spare              44c5ba9  63       +72.8       +7.6       29 of 30  397.25    1.58%   OPEN (levels)
+R93    lane spare             4edbeda  19       +125.4      +14.7      25 of 30  88.06     0.52%   OPEN (mutants)
+R94    rectangular            4edbeda  59       +105.6      +7.0       29 of 30  397.40    1.568%  OPEN (levels)
+R95    ECO 1 top 1000         44c5ba9  60       +37.1       +7.6       29 of 30  456.01    1.81%   OPEN (levels)
+R96    top 1000               44c5ba9  51       +37.1       +7.6       29 of 30  455.96    1.81%   OPEN (levels)
+R97    lane 850               4edbeda  32       +125.4      +15.0      25 of 30  88.02     0.52%   OPEN (mutants, frozen)
+=====  =====================  =======  =======  ==========  =========  ========  ========  ======  ====================================
+
+Every other check of these runs passed: equiv (the spare top's too, which has
+no job of the project's own), rtl, gatesim, DRC, LVS, IR, power, routing,
+clocks, crossings and the rest. Coverage stayed at 100% of lines and branches,
+and throughput at 3,443 bytes per 1,000 cycles. The lanes (R93, R97) repeat
+R84 and R83 in every figure, and their tool items ended as before
+(``signoff/pending``). Against release 1.3, the spare top (R63) is at +72.8 ps
+of setup (+72.7), the 1 GHz ECO 1 top (R72) at +37.1 ps (+35.6), and the 1 GHz top (R70) at +37.1 ps (+36.4), where the frozen
+check against the 820 MHz top passed again. Each holds +7.6 ps and catches 29 of 30 mutants (28 before).
+
+The derivative (R94) passes the slack check that R88 failed::
+
+    PASS  slack        36 of 36 items passed, 1645 s
+    SIGNOFF OPEN ibwt_top-850-rect (not signed off): 27 passed; open: levels;
+      not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Its worst hold endpoint at the fast corner (``timing/func/FF/hold.rpt``)::
+
+    Startpoint: in_tdata[24] (input port clocked by clk_core)
+    Endpoint: u_dist.beat_data[24]$_DFFE_PP_
+                                            0.0070   slack (MET)
+
+The hold stage's session read at least 12.06 ps on every functional endpoint,
+so the sign-off reads this one about 5 ps lower, against the 4.3 ps of R88's
+worst path that the margin was set from. Setup is +105.6 ps (R88: +136.3 ps),
+on the input path that carries two of the new buffers; the routed top has
+14,265 cells (14,200 in R88, and the 65 buffers) and 1,829.6 um2 of cell
+area.
 
 What was not run
 ----------------
 
-* The sign-offs of the 850 MHz spare, 1 GHz and 1 GHz ECO 1 tops with the
-  flop. Their equivalence (but the spare top's), flat timing and scan shift
-  passed on the clone.
-* The derivative's hold repair, and so its sign-off with it.
 * The bench's new cases on gate-level netlists, beyond the sign-off's own
-  gatesim check at the six tops above, and the ECO benches' mutants beyond the
+  gatesim check at every top, and the ECO benches' mutants beyond the
   sign-off's.
+* The L tops' sign-offs were not run on the clone of 4edbeda; their final
+  files equal those of 44c5ba9, which R86, R87, R89, R90, R92, R95 and R96
+  judged.

@@ -66,21 +66,21 @@ ibwt_top,synth_cells,7240
 ibwt_top,timed_endpoints,11454
 ibwt_top,wire_length_um,458456
 ibwt_top-1000,bench_bytes_per_kcycle,3443
-ibwt_top-1000,cell_area_um2,1812.37
+ibwt_top-1000,cell_area_um2,1812.82
 ibwt_top-1000,core_area_um2,141916
 ibwt_top-1000,die_area_um2,252385
 ibwt_top-1000,excepted_endpoints,158
 ibwt_top-1000,exceptions,12
-ibwt_top-1000,hold_slack_ns,0.007633
+ibwt_top-1000,hold_slack_ns,0.007587
 ibwt_top-1000,max_delays_ns,2.2195
 ibwt_top-1000,period_ns,1
-ibwt_top-1000,power_mw,455.964
-ibwt_top-1000,setup_slack_ns,0.036378
-ibwt_top-1000,synth_cells,7303
-ibwt_top-1000,timed_endpoints,11450
-ibwt_top-1000,wire_length_um,458460
+ibwt_top-1000,power_mw,455.959
+ibwt_top-1000,setup_slack_ns,0.037094
+ibwt_top-1000,synth_cells,7240
+ibwt_top-1000,timed_endpoints,11454
+ibwt_top-1000,wire_length_um,458468
 ibwt_top-1000-eco1,bench_bytes_per_kcycle,3443
-ibwt_top-1000-eco1,cell_area_um2,1839.41
+ibwt_top-1000-eco1,cell_area_um2,1839.86
 ibwt_top-1000-eco1,core_area_um2,141916
 ibwt_top-1000-eco1,die_area_um2,252385
 ibwt_top-1000-eco1,excepted_endpoints,222
@@ -88,11 +88,11 @@ ibwt_top-1000-eco1,exceptions,12
 ibwt_top-1000-eco1,hold_slack_ns,0.007612
 ibwt_top-1000-eco1,max_delays_ns,2.2195
 ibwt_top-1000-eco1,period_ns,1
-ibwt_top-1000-eco1,power_mw,456.006
-ibwt_top-1000-eco1,setup_slack_ns,0.035602
-ibwt_top-1000-eco1,synth_cells,7398
-ibwt_top-1000-eco1,timed_endpoints,11578
-ibwt_top-1000-eco1,wire_length_um,459577
+ibwt_top-1000-eco1,power_mw,456.001
+ibwt_top-1000-eco1,setup_slack_ns,0.037094
+ibwt_top-1000-eco1,synth_cells,7408
+ibwt_top-1000-eco1,timed_endpoints,11582
+ibwt_top-1000-eco1,wire_length_um,459580
 ibwt_top-850,bench_bytes_per_kcycle,3443
 ibwt_top-850,cell_area_um2,1812.82
 ibwt_top-850,core_area_um2,141916
@@ -136,30 +136,30 @@ ibwt_top-850-eco2,synth_cells,7480
 ibwt_top-850-eco2,timed_endpoints,11594
 ibwt_top-850-eco2,wire_length_um,461103
 ibwt_top-850-rect,bench_bytes_per_kcycle,3443
-ibwt_top-850-rect,cell_area_um2,1824.85
+ibwt_top-850-rect,cell_area_um2,1829.59
 ibwt_top-850-rect,core_area_um2,198040
 ibwt_top-850-rect,die_area_um2,199982
 ibwt_top-850-rect,excepted_endpoints,224
 ibwt_top-850-rect,exceptions,12
-ibwt_top-850-rect,hold_slack_ns,-0.005181
+ibwt_top-850-rect,hold_slack_ns,0.006967
 ibwt_top-850-rect,max_delays_ns,2.3955
 ibwt_top-850-rect,period_ns,1.176
-ibwt_top-850-rect,power_mw,397.396
-ibwt_top-850-rect,setup_slack_ns,0.136276
+ibwt_top-850-rect,power_mw,397.397
+ibwt_top-850-rect,setup_slack_ns,0.105556
 ibwt_top-850-rect,synth_cells,7283
 ibwt_top-850-rect,timed_endpoints,11642
-ibwt_top-850-rect,wire_length_um,383683
+ibwt_top-850-rect,wire_length_um,383737
 ibwt_top-850-spare,bench_bytes_per_kcycle,3443
-ibwt_top-850-spare,cell_area_um2,1871.45
+ibwt_top-850-spare,cell_area_um2,1871.9
 ibwt_top-850-spare,core_area_um2,141916
 ibwt_top-850-spare,die_area_um2,252385
 ibwt_top-850-spare,excepted_endpoints,222
 ibwt_top-850-spare,exceptions,12
-ibwt_top-850-spare,hold_slack_ns,0.007619
+ibwt_top-850-spare,hold_slack_ns,0.007563
 ibwt_top-850-spare,max_delays_ns,2.3955
 ibwt_top-850-spare,period_ns,1.176
-ibwt_top-850-spare,power_mw,397.251
-ibwt_top-850-spare,setup_slack_ns,0.072723
-ibwt_top-850-spare,synth_cells,7398
-ibwt_top-850-spare,timed_endpoints,11578
-ibwt_top-850-spare,wire_length_um,459768
+ibwt_top-850-spare,power_mw,397.247
+ibwt_top-850-spare,setup_slack_ns,0.072835
+ibwt_top-850-spare,synth_cells,7408
+ibwt_top-850-spare,timed_endpoints,11582
+ibwt_top-850-spare,wire_length_um,459772

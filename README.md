@@ -46,37 +46,55 @@ the register block,
 The L tops as they now stand carry the register port's third request flop
 (a functional ECO on the routed 820 MHz top, two cells, no start cell moved
 or resized; [runs/request_stage.rst](runs/request_stage.rst)), and the
-rectangular derivative was built again from the RTL that has it. A clean
-clone of 44c5ba9 with an empty HOME rebuilt every level of all eight
-revisions ([runs/sha256_44c5ba9.txt](runs/sha256_44c5ba9.txt); the four lanes
-equal release 1.3's) and ran the sign-offs and the project's own checks below
-(R82 to R90). Each top but the spare one is proved equal to its RTL with the flop
-by the project's own job, and by the sign-off's equiv check where that ran.
-The spare top has no job of its own (its islands are unconnected), so its
-equivalence waits on its sign-off.
+rectangular derivative was built again from the RTL that has it, with a hold
+stage after its route (the design specification's section "Hold after
+routing"). A clean clone of 44c5ba9 with an empty HOME rebuilt every level of
+all eight revisions ([runs/sha256_44c5ba9.txt](runs/sha256_44c5ba9.txt); the
+four lanes equal release 1.3's) and ran the L tops' sign-offs (R86, R87, R89,
+R90, R92, R95, R96), the lanes' (R82 to R85) and the project's own checks. A
+clean clone of 4edbeda, which adds the derivative's hold stage, rebuilt the
+33 final files of the L revisions to the same SHA-256 and the derivative
+anew ([runs/sha256_4edbeda.txt](runs/sha256_4edbeda.txt)), and ran the spare
+lane's, the derivative's and the 850 MHz lane's sign-offs (R93, R94, R97) and
+the derivative's own checks. Each top but the spare one is proved equal to its
+RTL with the flop by the project's own job, and every top by the sign-off's
+equiv check. The spare top has no job of its own (its islands are
+unconnected).
 
 | top | equivalence with its RTL (own job) | flat timing, func setup (slow) / hold (fast), both modes and corners | scan shift | sign-off | setup / hold (ps) | run |
 |---|---|---|---|---|---|---|
 | 820 MHz | EQUIVALENT (`make equiv-request-stage`; the route before the ECO NOT-EQUIVALENT) | +95.9 / +7.4 | every chain shifted | R86: OPEN (levels) | +113.2 / +7.6 | 44c5ba9 |
 | 850 MHz | EQUIVALENT (`make equiv-eco`) | +68.6 / +7.4 | every chain shifted | R87: OPEN (frozen tool item, levels) | +71.4 / +7.6 | 44c5ba9 |
-| 1 GHz | EQUIVALENT, both rounds (`make equiv-eco-1000`) | +19.1 / +7.4 | every chain shifted | not yet run on 44c5ba9 | | |
+| 1 GHz | EQUIVALENT, both rounds (`make equiv-eco-1000`) | +19.1 / +7.4 | every chain shifted | R96: OPEN (levels) | +37.1 / +7.6 | 44c5ba9 |
 | 850 MHz ECO 1 | EQUIVALENT (`make equiv-eco1`) | +70.8 / +7.4 | every chain shifted | R90: OPEN (levels) | +73.3 / +7.6 | 44c5ba9 |
-| 1 GHz ECO 1 | EQUIVALENT (`make equiv-eco1`) | +19.1 / +7.4 | every chain shifted | not yet run on 44c5ba9 | | |
-| 850 MHz spare | judged by the sign-off's equiv only | +70.8 / +7.4 | every chain shifted | not yet run on 44c5ba9 | | |
+| 1 GHz ECO 1 | EQUIVALENT (`make equiv-eco1`) | +19.1 / +7.4 | every chain shifted | R95: OPEN (levels) | +37.1 / +7.6 | 44c5ba9 |
+| 850 MHz spare | the sign-off's equiv only (passed in R92) | +70.8 / +7.4 | every chain shifted | R92: OPEN (levels) | +72.8 / +7.6 | 44c5ba9 |
 | 850 MHz ECO 2 | EQUIVALENT (`make equiv-eco2`) | +70.9 / +7.4 | every chain shifted | R89: OPEN (levels) | +71.8 / +7.6 | 44c5ba9 |
-| rectangular derivative | EQUIVALENT (`make equiv-rect`) | +119.5 / +8.1 | every chain shifted | R88: FAIL (slack: hold), OPEN (levels) | +136.3 / -5.2 | 44c5ba9 |
+| rectangular derivative, with its hold stage | EQUIVALENT (`make equiv-rect`) | +101.6 / +12.0 | every chain shifted | R94: OPEN (levels) | +105.6 / +7.0 | 4edbeda |
 
-The four lanes are unchanged, and their sign-offs on the clone (R82 to R85)
-repeat release 1.3's figures and verdicts; only the lanes' power moved, by at
+The four lanes are unchanged, and their sign-offs on the clones (R82 to R85,
+R93, R97) repeat release 1.3's figures and verdicts; only the lanes' power moved, by at
 most 0.02 mW, with the bench's new trials. The sign-offs of the 820 MHz and
 850 MHz tops repeat release 1.3's figures but for hold (+7.6 ps, 0.05 ps
 less), the cell area (+0.45 um2 for the two cells) and the mutant score (29 of
 30, one more caught by the new trials). The ECO 2 top's setup is +71.8 ps
 (+73.1 ps in R64), its cell count 15,055 (15,053), and its frozen check passes
 against the spare top as before; the 850 MHz ECO 1 top's setup is +73.3 ps
-(+73.5 ps in R71). The derivative's new run misses hold
-at the fast corner by 5.2 ps on two input paths, `in_tdata[3]` and
-`in_tdata[35]` into `u_dist.beat_data` (Status).
+(+73.5 ps in R71), and the spare top's +72.8 ps (+72.7 ps in R63). The 1 GHz and 1 GHz ECO 1 tops are both at +37.1 ps (+36.4 and +35.6 ps in R70 and R72), and the 1 GHz top's frozen check passed again.
+
+The derivative's run on 44c5ba9 (R88) missed hold at the fast corner by
+5.2 ps on two input paths, `in_tdata[3]` and `in_tdata[35]` into
+`u_dist.beat_data`, whose clock comes through the distributor's clock gate
+67 ps after the mean arrival that the port budget refers to. The route stage
+repairs hold with both corners loaded in one session, where it read these
+paths about 9 ps better than a session with the fast corner alone. A hold stage
+on the routed database now follows the route (`make hold-rect`): with the
+fast corner alone it added 65 BUFx2 in two passes in front of every
+functional endpoint under 12 ps, with no other cell moved or resized and no
+router marker, and a session with the slow corner alone checks setup (R91).
+The derivative's sign-off on 4edbeda (R94) then passed the slack check, with
+hold +7.0 ps (`in_tdata[24]` into `u_dist.beat_data[24]`) and setup +105.6 ps,
+and ends OPEN on its levels check alone.
 
 The tables below give the figures of release 1.3, whose L tops lack the third
 request flop, and of the derivative's first run on 3963219. At the L tops the
@@ -217,35 +235,27 @@ clone of 3963219 (R73 is the flow and its own checks in the working build of
 
 ![Rectangular derivative](doc/images/ibwt_top_850_rect.png)
 
-*The routed rectangular derivative (R73): lanes 0 and 1 north of the band,
+*The routed rectangular derivative as R94 judged it (4edbeda, with its hold
+stage): lanes 0 and 1 north of the band,
 lanes 2 and 3 mirrored south of it, and the strip east of them with the eight
 output buffers as four facing pairs in two rows, the reorder and streamer
 between the rows and the output pins on the east edge. The band's east end and
 the strip, with the 336 spare cells in red, are in
 [doc/images/ibwt_top_850_rect_strip.png](doc/images/ibwt_top_850_rect_strip.png)
-(`make picture-rect`).*
+(`make picture-rect`), and the hold stage's 65 buffers in
+[doc/images/ibwt_top_850_rect_hold.png](doc/images/ibwt_top_850_rect_hold.png)
+(`make picture-hold-rect`).*
 
 ## Status
 
 No level of any revision is signed off. Every revision carries the register
 port's third request flop, which makes the port ignore a request raised while
-`rst_reg_n` is low ([runs/request_stage.rst](runs/request_stage.rst)). On a
-clean clone of 44c5ba9 the four lanes and the 820 MHz, 850 MHz, 850 MHz ECO 1,
-850 MHz ECO 2 and derivative tops were signed off again; the sign-offs of the
-850 MHz spare, 1 GHz and 1 GHz ECO 1 tops with the flop have
-still to run, while their equivalence with the RTL, flat timing and scan
-shift passed on the same clone.
-
-The rectangular derivative's new run fails the sign-off's hold check at the
-fast corner: -5.2 ps on `in_tdata[3]` and 2 endpoints in all, from the input
-ports into `u_dist.beat_data`, whose clock leaf comes through the distributor's
-clock gate 67 ps after the arrival that the port budget refers to. The flow's
-route stage repairs hold with both corners in one session, where it read
-+8.2 ps. The routed database timed with only the fast corner loaded reads
--0.8 ps on that endpoint, so the stage's figure is about 9 ps optimistic
-there, and the sign-off reads it another 4 ps worse. A hold repair in a session with the fast corner alone, on the routed
-derivative, has still to be written and run. The L tops, whose route passed
-the same check at +7.6 ps, are not affected.
+`rst_reg_n` is low ([runs/request_stage.rst](runs/request_stage.rst)). On
+clean clones of 44c5ba9 and 4edbeda, whose L revisions' final files are the
+same bytes, every level of the eight revisions was signed off again with the
+flop (the four lanes, the seven L tops and the derivative), and each ends
+OPEN on the items below alone. The derivative's hold miss of its run on
+44c5ba9 (R88) is mended by the hold stage after its route (R91, R94, above).
 
 Every other check of the sign-off runs passed except these, each listed in
 [signoff/pending](signoff/pending):
@@ -274,24 +284,27 @@ Every other check of the sign-off runs passed except these, each listed in
   1.6d (in the release 1.2 part of the whole run of 1cddd1a, R65 to R72,
   2026-12-24 and 25, and last on the clean clone of 44c5ba9, R83 and R87,
   2026-12-25), the check stops the same way, and the lane's mutant check gave
-  the same five survivors at all four lane revisions (R82 to R85). At 1 GHz, where the rounds changed
-  cells, the check passes at both levels.
+  the same five survivors at all four lane revisions (R82 to R85), and
+  again at the spare and 850 MHz lanes on the clean clone of 4edbeda (R93 and
+  R97, where the 850 MHz frozen check stopped the same way). At 1 GHz, where
+  the rounds changed cells, the check passes at both levels.
 
 Open at each level: 820 MHz lane (mutants), 820 MHz top (levels); 850 MHz lane
 (mutants, frozen), 850 MHz top (frozen, levels); 1 GHz lane (mutants), 1 GHz
 top (levels); 850 MHz ECO 1 top and 1 GHz ECO 1 top (levels); 850 MHz spare
 lane (mutants), 850 MHz spare top, 850 MHz ECO 2 top and the rectangular
-derivative (levels), and the derivative's new run also on hold (above).
+derivative (levels).
 Otherwise timing, IR drop, DRC, LVS and every other check pass at all twelve,
-in release 1.3's runs and in those of 44c5ba9 so far.
+in release 1.3's runs and in release 1.4's (R82 to R97, but R88, whose
+hold miss the derivative's hold stage mended, and R91, a flow run).
 
 The spare-cell revision's lane ends OPEN on the lane's mutant item, and the
 spare and ECO 2 tops on their levels checks, which wait on that lane (all in
 [signoff/pending](signoff/pending)). Every other check of R62 to R64 passed.
 
 The rectangular derivative's first run (R76) ends OPEN on its levels check
-only, which waits on the spare lane (R75); every other check passed. Its new
-run with the flop (R88) also fails hold, as above. Its part of `make
+only, which waits on the spare lane (R75); every other check passed. Its run
+with the flop and the hold stage (R94, on 4edbeda) ends the same way. Its part of `make
 signoff` (`make signoff-rect`, R75 and R76 on a clean clone of 3963219, empty
 HOME) took 66 minutes (builds 5, the spare lane's sign-off 15, the derivative's
 46), with a peak of 21.7 GB of the machine's memory in use (sampled every
@@ -320,13 +333,21 @@ clones of one commit. Release 1.3's two parts ran on 1cddd1a:
 Both parts together took 474 minutes on clean clones of 1cddd1a
 ([runs/spare.rst](runs/spare.rst)), and gave release 1.3 (below).
 
-For release 1.4 the three parts run on clean clones of 3963219. So far:
+The parts first ran for release 1.4 on clean clones of 3963219, before the
+register port ECO, so these runs judged databases without the third request
+flop:
 
 | part | configurations | run | time | result |
 |---|---|---|---|---|
 | `signoff-rect` | spare lane, rectangular derivative | R75, R76, clean clone of 3963219, empty HOME, 2026-12-25 03:34 to 04:41 | 66 min | exit 0; spare lane OPEN (mutants), derivative OPEN (levels); its own checks all passed; the spare lane's SHA-256 equal release 1.3's ([runs/sha256_3963219_rect.txt](runs/sha256_3963219_rect.txt)) |
 | `signoff-spare-eco2` | spare lane, spare top, ECO 2 top | R77 to R79, clean clone of 3963219, empty HOME, 2026-12-25 04:48 to 06:58 | 129 min | exit 0; every figure and verdict of R62 to R64, no change to `signoff.csv`; all 24 databases that it builds equal release 1.3's SHA-256 ([runs/sha256_3963219_spare.txt](runs/sha256_3963219_spare.txt)); peak 23.1 GB in use |
-| `signoff-release-1.2` | the eight of release 1.2 | not yet run on 3963219 | | |
+| `signoff-release-1.2` | the eight of release 1.2 | not run on 3963219 | | |
+
+Release 1.4's sign-offs with the flop did not run as these parts: each ran
+alone on a clean clone of 44c5ba9 or 4edbeda with an empty HOME, two tops at a
+time started at least 35 minutes apart (R82 to R97 but R91, under "Revisions
+with the register port ECO" and in
+[runs/request_stage.rst](runs/request_stage.rst)).
 
 Their build steps alone (every level's GDS of the seven released revisions, no
 sign-off) ran on a clean clone of 4f33dd5, whose build inputs for those
@@ -385,12 +406,14 @@ exit 0, most of it the five top sign-offs of 49 to 57 minutes each in turn.
 Each release is named by the commit whose files gave its figures. The
 repository carries no tags.
 
-Release 1.4, which adds the rectangular derivative and the register port's
-third request flop in every revision, is not named yet. Its files are those
-of 44c5ba9 so far, whose clean clone built every level (runs/sha256_44c5ba9.txt)
-and ran the sign-offs listed under "Revisions with the register port ECO".
-The derivative's hold repair and the sign-offs of the other tops have still
-to run. Commit 3963219, which added the derivative, and every earlier
+Release 1.4 is commit 4edbeda, which adds the rectangular derivative and the
+register port's third request flop in every revision. Its clean clone rebuilt
+every level of the eight revisions ([runs/sha256_4edbeda.txt](runs/sha256_4edbeda.txt)),
+the 33 final files of the L revisions to the SHA-256 of 44c5ba9, whose clean
+clone gave the L tops' and the lanes' sign-offs, and the derivative with its
+hold stage, which R94 judged. It delivers the eight revisions, not signed off,
+with the open items listed under Status. Later commits add the hold stage's
+picture target, records and documents; none changes a build input. Commit 3963219, which added the derivative, and every earlier
 release lack the flop: their register port performs a write raised in the
 first `clk_reg` cycle of a port reset.
 
@@ -485,7 +508,7 @@ and equivalence, plus OpenROAD, Verilator, Python 3 and GNU make. Only a
 | `make eco2-top`, `make gds-top-850-eco2`, `make views-top-850-eco2`, `make picture-eco2` | the metal-only ECO 2 change on the routed spare top (`eco/stop_on_error.tcl`), its GDS, views and pictures |
 | `make equiv-eco2`, `make flat-timing-850-eco2`, `make scan-shift-850-eco2`, `make signoff-top-850-eco2` | equivalence of the ECO 2 top with the RTL patched by ECO 1 and ECO 2 (and the unchanged spare top's seen difference, `equiv-eco2-unchanged`), its flat timing, scan shift and sign-off |
 | `make signoff-rect` | the derivative's part of `make signoff`: the spare lane built as released and checked against release 1.3's SHA-256, the derivative built to GDS, the spare lane's and the derivative's sign-offs in turn, and its own checks beside them |
-| `make synth-rect`, `make place-rect`, `make route-rect`, `make gds-rect`, `make views-rect`, `make spef-rect`, `make picture-rect` | the rectangular derivative's synthesis at 1,176 ps and its layout stages (`flow/rect/` for floorplan, buffers, pins and spare islands, the top's scripts for the rest), views, SPEF and pictures |
+| `make synth-rect`, `make place-rect`, `make route-rect`, `make hold-rect`, `make gds-rect`, `make views-rect`, `make spef-rect`, `make picture-rect`, `make picture-hold-rect` | the rectangular derivative's synthesis at 1,176 ps and its layout stages (`flow/rect/` for floorplan, buffers, pins, spare islands and the hold stage after the route, the top's scripts for the rest), views, SPEF and pictures |
 | `make check-floorplan-rect`, `make check-floorplan-rect-bad`, `make early-rect`, `make check-rect-lane`, `make power-sources-rect`, `make check-power-sources-rect` | the derivative's floorplan check and its seen failure, early sign-off, the lane's SHA-256 against release 1.3, and its own bump feed points |
 | `make signoff-top-850-rect`, `make flat-timing-850-rect`, `make flat-named-850-eco2`, `make scan-shift-850-rect`, `make equiv-rect`, `make four-state-rect`, `make handoff-850-rect` | the derivative's sign-off, flat timing with named path classes (and the same classes in the L's ECO 2 top), scan shift, equivalence, four-state reset check of the netlists and hand-off |
 | `make macro-watch` | the top testbench with a monitor of every lane macro's enables |
