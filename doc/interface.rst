@@ -83,7 +83,7 @@ while ``ENGINE_EN`` is low or no enabled lane holds a free page credit. Inside a
 page it is low at least while a short page is padded. While ``ENGINE_EN`` is 1
 and an enabled lane holds no page, a header is taken in the cycle it is
 offered. This holds from the ``reg_ack`` of the CTRL write that set these bits,
-and from 40 cycles after the end of a core reset (``E1`` in section "Resets").
+and from 40 cycles after ``E1`` of a core reset (section "Resets").
 Beyond that, the sender must not rely on any rate.
 
 Output pages
